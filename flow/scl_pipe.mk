@@ -71,10 +71,10 @@ $(PIPE_BUILD)/7_grt.odb: $(PIPE_BUILD)/6_cts.odb flow/scl_pipe/grt.tcl flow/scl_
 $(PIPE_BUILD)/8_route.odb: $(PIPE_BUILD)/7_grt.odb flow/scl_pipe/route.tcl
 	$(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_route.log flow/scl_pipe/route.tcl
 
-$(PIPE_BUILD)/8_eco.odb: $(PIPE_BUILD)/8_route.odb flow/scl_pipe/eco.tcl $(PIPE_SDC)
+$(PIPE_BUILD)/8_eco.odb: $(PIPE_BUILD)/8_route.odb flow/scl_pipe/eco.tcl flow/scl_pipe/parasitics.tcl $(PIPE_SDC)
 	QT_QPA_PLATFORM=offscreen $(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_eco.log flow/scl_pipe/eco.tcl
 
-$(PIPE_BUILD)/6_final.odb: $(PIPE_BUILD)/8_eco.odb flow/scl_pipe/final.tcl flow/spares.tcl
+$(PIPE_BUILD)/6_final.odb: $(PIPE_BUILD)/8_eco.odb flow/scl_pipe/final.tcl flow/scl_pipe/parasitics.tcl flow/spares.tcl
 	QT_QPA_PLATFORM=offscreen $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/6_final.log flow/scl_pipe/final.tcl
 
 # GDS
@@ -102,7 +102,7 @@ PIPE_VIEW_SOURCE := $(shell mkdir -p $(PIPE_VIEWS) && (echo $(PIPE_VIEW_DB) | cm
 $(PIPE_VIEWS)/scl_pipe.lef: $(PIPE_BUILD)/$(PIPE_VIEW_DB) $(PIPE_VIEW_SOURCE) flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl
 	PIPE_VIEW=abstract $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/9_views_abstract.log flow/scl_pipe/views.tcl
 
-$(PIPE_VIEWS)/scl_pipe_%.lib: $(PIPE_BUILD)/$(PIPE_VIEW_DB) $(PIPE_VIEW_SOURCE) flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl $(PIPE_SDC)
+$(PIPE_VIEWS)/scl_pipe_%.lib: $(PIPE_BUILD)/$(PIPE_VIEW_DB) $(PIPE_VIEW_SOURCE) flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl flow/scl_pipe/parasitics.tcl $(PIPE_SDC)
 	PIPE_VIEW=$* $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/9_views_$*.log flow/scl_pipe/views.tcl
 
 # PICTURES AND CONGESTION

@@ -1,14 +1,15 @@
 source flow/scl_pipe/open.tcl
+source flow/scl_pipe/parasitics.tcl
 open_stage 8_route.odb
-set ::clock_tree_built 1
-read_constraints
-unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
 # TIMING FROM EXTRACTION
 # The routing stage extracted the database after saving it; extraction in this session would add
-# patches that the router refuses (DRT-1010).
-read_spef $::build/8_route.spef
+# patches that the router refuses (DRT-1010). The constraints follow the parasitics, as in
+# sign-off, since the port budgets count from the mean clock arrival.
+read_corner_spefs $::build/8_route.spef
+set ::clock_tree_built 1
+read_constraints
 puts "routed, before repair:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -16,22 +17,41 @@ report_worst_slack -min -digits 3
 
 # SHORTS AT THE STORE PINS
 # The router reaches some store pins through the 0.26 um gaps between the stores' Metal4 supply
-# pins and their obstructions, and shorts to VDD or VSS there. Each shorted signal net loses its
-# wires, and its layer is closed over the spot, so that the net reaches its pin another way.
-# Closing Metal4 over whole stores instead overflowed the global route by 297.
+# pins and their obstructions, and shorts to VDD or VSS there, and it leaves a few wires too close
+# to a store's edge. Each signal net in the route's report loses its wires, and where the other
+# party is a supply, a store or an obstruction, its layer is closed over the spot, so that the net
+# passes another way. Closing Metal4 over whole stores instead overflowed the global route by 297.
 set file [open $::build/reports/8_route_drc.rpt]
 set drc_text [read $file]
 close $file
 set tech [ord::get_db_tech]
 set shorted [dict create]
-set pattern {violation type: (\S+)\s+srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
-foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $drc_text] {
+set pattern {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+set found [regexp -all -inline $pattern $drc_text]
+if {[llength $found] / 8 != [regexp -all -line {^violation type:} $drc_text]} {
+  utl::error FLW 97 "[regexp -all -line {^violation type:} $drc_text] violations in the route's report, [expr {[llength $found] / 8}] read"
+}
+foreach {- type sources x1 y1 x2 y2 layer} $found {
   set signals {}
-  set supply 0
+  set solid 0
   foreach source $sources {
+    if {$source eq "obstruction:"} {
+      set solid 1
+      continue
+    }
+    if {[regexp {^inst:(.*)$} $source - name]} {
+      set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 98 "the route's DRC report names instance $name, which the database lacks"
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set solid 1
+      }
+      continue
+    }
     if {![regexp {^net:(.*)$} $source - name]} continue
     if {$name in {VDD VSS}} {
-      set supply 1
+      set solid 1
       continue
     }
     set net [$block findNet [string map {\[ \\[ \] \\]} $name]]
@@ -43,7 +63,7 @@ foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $drc_te
   foreach net $signals {
     dict set shorted [$net getName] $net
   }
-  if {$supply && [llength $signals]} {
+  if {$solid && [llength $signals]} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round(($x1 - 0.5) * 1000)}] \
       [expr {round(($y1 - 0.5) * 1000)}] [expr {round(($x2 + 0.5) * 1000)}] [expr {round(($y2 + 0.5) * 1000)}]
   }
@@ -51,15 +71,49 @@ foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $drc_te
 puts "[regexp -all -line {^violation type:} $drc_text] route violations, [dict size $shorted] nets to route again"
 
 # REPAIR
-# Hold is repaired on the extracted parasitics. Setup and long wires are left to the global-route
-# stage: rebuffering on a routed database stops on the global router's trees (RSZ-0074), and 1,024
-# wire buffers added here took the reroute to 4,600 Metal4 shorts over the stores.
+# Setup is repaired on the extracted parasitics by sizing and pin swaps only, with the test
+# controls held as in the functional mode, and hold by delay cells with them free, so that the
+# shift paths are repaired too. Rebuffering on a routed database stops on the global router's
+# trees (RSZ-0074), and 1,024 wire buffers added here took the reroute to 4,600 Metal4 shorts over
+# the stores, so long wires are left to the global-route stage.
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# FAR CLOCK PINS
+# The tree builder hangs some lone registers, mostly spare flops, on nets of its upper levels, up
+# to 1 mm from the driver, where their clock pins see up to 0.56 ns of slew. Each register clock
+# pin over 0.15 ns at the slow corner gets a buffer of its own beside it.
+set far_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.15} {
+    lappend far_pins $pin
+  }
+}
+set index 0
+foreach pin $far_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] - x y
+  set net [$iterm getNet]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
+    -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_far_$index -net_name clknet_far_$index
+  [$iterm getNet] setSigType CLOCK
+  incr index
+}
+puts "$index clock pins over 0.15 ns buffered"
+
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.02
+puts "after repair, before routing again:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
 detailed_placement
 check_placement -verbose
 

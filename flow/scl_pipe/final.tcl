@@ -1,4 +1,5 @@
 source flow/scl_pipe/open.tcl
+source flow/scl_pipe/parasitics.tcl
 source flow/spares.tcl
 open_stage 8_eco.odb
 set ::clock_tree_built 1
@@ -26,6 +27,8 @@ write_verilog $::build/6_final.v
 # TIMING FROM EXTRACTED PARASITICS
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build/6_final.spef
+read_corner_spefs $::build/6_final.spef
+read_constraints
 report_clock_skew -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3

@@ -51,11 +51,17 @@ read_sdc $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # PARASITICS
-# A routed block is extracted; an earlier one is estimated from placement, and its views are then
-# estimates.
+# A routed block is extracted, and the SPEF is read back with this corner's capacitance. Timing
+# straight from the extraction in the same session read the store write bus 1.7 ns better than
+# the SPEF that sign-off reads. An earlier block is estimated from placement, and its views are
+# then estimates.
 if {[grt::have_detailed_route [ord::get_db_block]]} {
+  source flow/scl_pipe/parasitics.tcl
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set parasitics "extracted parasitics"
+  write_spef $views/scl_pipe_$view.spef
+  read_corner_spef $views/scl_pipe_$view.spef $view
+  file delete $views/scl_pipe_$view.spef
+  set parasitics "extracted parasitics, capacitance x[dict get $::capacitance_scale $view]"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics, an estimate"
