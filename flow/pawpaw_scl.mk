@@ -52,7 +52,7 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
 # SYNTHESIS
-$(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.v) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_MACRO_FILES)
+$(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.v) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_keep.tcl $(TOP_MACRO_FILES)
 	@mkdir -p $(TOP_BUILD)/reports
 	$(TOP_ORFS) synth
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@

@@ -109,34 +109,23 @@ proc output_net { iterm } {
   return $net
 }
 
-proc drive_input { iterm net } {
-  if { [$iterm getNet] != "NULL" } {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
-# The port's old driver (a tie cell in the RTL) goes once nothing else reads it.
-proc drive_port { bterm net } {
-  set old [$bterm getNet]
-  if { $old == $net } {
+# A net that nothing reads any more goes, with any driver that is left driving nothing. This
+# removes the port buffers that buffer_ports put ahead of the pipes' scan pins and the RTL's tie
+# cells on the top's scan outputs.
+proc remove_unread { net } {
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
     return
   }
-  $bterm disconnect
-  $bterm connect $net
-  if { $old == "NULL" || [llength [$old getBTerms]] > 0 } {
-    return
-  }
-  foreach iterm [$old getITerms] {
+  foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
       return
     }
   }
   set drivers {}
-  foreach iterm [$old getITerms] {
+  foreach iterm [$net getITerms] {
     lappend drivers [$iterm getInst]
   }
-  odb::dbNet_destroy $old
+  odb::dbNet_destroy $net
   foreach inst $drivers {
     set used 0
     foreach iterm [$inst getITerms] {
@@ -148,6 +137,28 @@ proc drive_port { bterm net } {
       odb::dbInst_destroy $inst
     }
   }
+}
+
+proc drive_input { iterm net } {
+  set old [$iterm getNet]
+  if { $old == $net } {
+    return
+  }
+  if { $old != "NULL" } {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  remove_unread $old
+}
+
+proc drive_port { bterm net } {
+  set old [$bterm getNet]
+  if { $old == $net } {
+    return
+  }
+  $bterm disconnect
+  $bterm connect $net
+  remove_unread $old
 }
 
 # Links port scan_in[index], the flops in order and port scan_out[index].

@@ -11,6 +11,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/pawpaw_scl.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/pawpaw_scl/synth_keep.tcl
 
 # The pipe is a hard macro here, known to synthesis by its Liberty cell alone.
 export SYNTH_BLACKBOXES = scl_pipe

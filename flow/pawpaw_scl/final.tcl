@@ -3,11 +3,10 @@ source [file dirname [info script]]/../spares.tcl
 
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_spef $build/5_2_route.spef
+read_corner_spefs $build/5_2_route.spef
+read_constraints $::env(TOP_SDC)
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -18,10 +17,16 @@ set block [ord::get_db_block]
 # pipes are then clocked earlier than the tree was balanced and repaired for. Hold, and any
 # capacitance or slew limit that the crossbar's coupling breaks, is repaired here on the
 # extracted parasitics, and only the nets of new or changed cells are routed again.
+# Setup is repaired here too, at the slow corner's maximum RC, with the test controls held as in
+# the functional mode. Only sizing and pin swaps are used, since rebuffering on the routed
+# database stopped with RSZ-0074.
+set setup [sta::worst_slack -corner slow -max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold [sta::worst_slack -min]
 set capacitance [sta::max_capacitance_violation_count]
-puts [format "extracted before fill: hold WNS %.3f ns, %d capacitance violations" $hold $capacitance]
-if { $hold < 0 || $capacitance > 0 } {
+puts [format "extracted before fill: setup WNS %.3f ns (slow), hold WNS %.3f ns, %d capacitance violations" \
+  $setup $hold $capacitance]
+if { $setup < 0 || $hold < 0 || $capacitance > 0 } {
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -31,6 +36,10 @@ if { $hold < 0 || $capacitance > 0 } {
   # repair_design estimates every net again from placement, so wires stay cut at 600 um as after
   # the tree, and the margins are kept for the slow corner's wider wires.
   repair_design -max_wire_length 600 -cap_margin 20 -slew_margin 20
+  read_constraints $::env(TOP_SDC)
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin 0.05
   detailed_placement
 
@@ -87,11 +96,11 @@ write_def $build/6_final.def
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_corner_spefs $build/6_final.spef
 
 # TIMING FROM EXTRACTED PARASITICS
-# The nominal extraction serves both corners. Setup is read with the functional constraints as
-# read, and hold also with scan_en and test_mode free, which covers the shift paths.
+# Each corner reads the extraction as sign-off scales it. Setup is read with the functional
+# constraints as read, and hold also with scan_en and test_mode free, which covers the shift paths.
 read_constraints $::env(TOP_SDC)
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
   > $reports/6_final_setup.rpt
@@ -101,8 +110,8 @@ foreach scene {slow fast} {
   report_clock_skew -scenes $scene -include_internal_latency -digits 3 > $reports/6_final_skew_$scene.rpt
   report_clock_latency -scenes $scene -include_internal_latency -digits 3 >> $reports/6_final_skew_$scene.rpt
 }
-puts [format "setup WNS %.3f ns, TNS %.3f ns (slow)" [sta::worst_slack -corner slow -max] \
-  [sta::total_negative_slack -corner slow -max]]
+puts [format "setup WNS %.3f ns, TNS %.3f ns (slow), WNS %.3f ns (fast)" [sta::worst_slack -corner slow -max] \
+  [sta::total_negative_slack -corner slow -max] [sta::worst_slack -corner fast -max]]
 puts [format "hold WNS %.3f ns (fast), %.3f ns (slow)" [sta::worst_slack -corner fast -min] \
   [sta::worst_slack -corner slow -min]]
 

@@ -65,6 +65,33 @@ set route_log [utl::teeStringEnd]
 if { ![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log - overflow] } {
   utl::error FLW 30 "the global route printed no overflow"
 }
+
+# REPAIR FROM GLOBAL ROUTE
+# The estimate here is nominal, while sign-off's slow corner takes maximum RC, under which the
+# band's longest paths (register file to the split's buffers) read 0.5 ns slower than on the
+# nominal extraction. Setup is repaired with that margin and the test controls held as in the
+# functional mode, hold with them free. Only the nets of moved cells are routed again, and only
+# on a route without overflow, since the incremental route would repeat the overflow iterations.
+if { $overflow == 0 } {
+  estimate_parasitics -global_routing
+  read_constraints $::env(TOP_SDC)
+  puts [format "global route before repair: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_congestion_repaired.rpt
+  set route_log [utl::teeStringEnd]
+  if { ![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log - overflow] } {
+    utl::error FLW 32 "the incremental global route printed no overflow"
+  }
+  check_placement -verbose
+}
+
 save_image -width 1600 -display_option [list "Heat Maps/Routing Congestion" true] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/5_1_congestion.png
 

@@ -15,6 +15,23 @@ insert_spares 0.035 [list [concat $registers $registers]]
 
 # SCAN CHAINS
 stitch_chains
+
+# SCAN PORT BUFFERS
+# buffer_ports runs before the chains exist, and stitching joins each scan port straight to a
+# pipe pin or a chain flop. insert_buffer gives every scan port its own buffer beside its pin.
+set block [ord::get_db_block]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  if { [$bterm getIoType] == "INPUT" } {
+    insert_buffer -net [sta::find_net [[$bterm getNet] getName]] -buffer_cell sg13g2_buf_1 \
+      -location $location -buffer_name scan_input
+  } else {
+    insert_buffer -load_pins $port -buffer_cell sg13g2_buf_1 -location $location \
+      -buffer_name scan_output
+  }
+}
 check_endpoints
 
 # REPAIR
@@ -37,7 +54,6 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
 
-set block [ord::get_db_block]
 set cell_area 0
 set cells 0
 foreach inst [$block getInsts] {

@@ -58,11 +58,15 @@ report_design_area
 write_db $build/5_2_route.odb
 
 # EXTRACTION
+# The constraints are read again once the extracted parasitics are in, as sign-off reads them,
+# because the port budgets count from the mean clock arrival.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_route.spef
-read_spef $build/5_2_route.spef
+read_corner_spefs $build/5_2_route.spef
+read_constraints $::env(TOP_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
 set hold_fast [sta::worst_slack -corner fast -min]
 set hold_slow [sta::worst_slack -corner slow -min]
 read_constraints $::env(TOP_SDC)
-puts [format "detailed route, extracted: setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), %.3f ns (slow)" \
-  [sta::worst_slack -corner slow -max] $hold_fast $hold_slow]
+puts [format "detailed route, extracted: setup WNS %.3f ns (slow), %.3f ns (fast), hold WNS %.3f ns (fast), %.3f ns (slow)" \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -max] $hold_fast $hold_slow]
