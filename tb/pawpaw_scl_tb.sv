@@ -739,14 +739,22 @@ module pawpaw_scl_tb;
 
   // PORT STABILITY
   bit          checks_armed = 1'b0;
+  bit          video_checks_armed = 1'b0;
+  bit          apb_checks_armed = 1'b0;
   logic [61:0] previous_vout = '0;
   bit          previous_valid = 1'b0;
   bit          previous_ready = 1'b0;
 
+  // A reset that is already low when simulation starts from a random state gives an RTL
+  // register no edge, so the register takes its reset value only at its first clock edge.
+  // The port checks therefore start one edge of their own clock after the first reset.
+  always @(posedge clk) video_checks_armed <= checks_armed;
+  always @(posedge pclk) apb_checks_armed <= checks_armed;
+
   always @(posedge clk) begin : video_ports
     logic [61:0] current;
     current = {vout_sof, vout_eol, vout_left, vout_right};
-    if (checks_armed) begin
+    if (video_checks_armed) begin
       if (!rst_n) begin
         if (vin_ready !== 1'b0) fail("vin_ready high while rst_n is asserted");
         if (vout_valid !== 1'b0) fail("vout_valid high while rst_n is asserted");
@@ -766,7 +774,7 @@ module pawpaw_scl_tb;
   always @(posedge pclk) begin : apb_ports
     bit completing;
     completing = apb_psel && apb_penable && apb_pready;
-    if (checks_armed) begin
+    if (apb_checks_armed) begin
       if (!presetn && apb_pready !== 1'b0) fail("apb_pready high while presetn is asserted");
       if (apb_pready && !(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
       if (!(completing && !apb_pwrite) && apb_prdata !== '0)
