@@ -148,20 +148,22 @@ global_connect
 set_routing_layers -signal Metal2-Metal5
 set drc_report $::build/reports/8_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+# Two rounds left one Metal2 ratio of 278 against 200 behind a wire buffer, so the repair keeps
+# a margin and may take four rounds.
 set rounds 0
-while {[check_antennas] && $rounds < 2} {
-  repair_antennas sg13g2_antennanp
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   incr rounds
 }
-check_antennas -report_file $::build/reports/8_eco_antennas.rpt
+set antenna_nets [check_antennas -report_file $::build/reports/8_eco_antennas.rpt]
 
 # RESULT
 set file [open $drc_report]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
-puts "eco route: $markers violations, $rounds antenna rounds"
+puts "eco route: $markers violations, $rounds antenna rounds, $antenna_nets nets over an antenna ratio"
 report_design_area
 
 save_stage 8_eco.odb
