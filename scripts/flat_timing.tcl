@@ -101,6 +101,7 @@ if {[info commands link_design] eq ""} {
       set ::env(FLAT_SDC) $sdc
       set ::env(FLAT_LIBERTY) $files
       set ::env(FLAT_NO_PARASITICS) $no_parasitics
+      set ::env(FLAT_REPORT) $report
       puts "timing $mode at $corner into $report"
       set status [catch {exec sta -no_init -no_splash -threads $threads -exit [info script] >& $report} message]
       if {$status} {
@@ -254,11 +255,34 @@ if {$env(FLAT_NO_PARASITICS)} {
   puts "pipe parasitics $env(FLAT_PIPE_SPEF)"
   # The top's SPEF goes first. Read after a pipe's, it replaces the networks of the nets that
   # cross into that pipe and drops their pipe parts.
+  # Sign-off takes maximum RC at the slow corner and minimum RC at the fast one, which scale every
+  # capacitance of the same extraction by 1.12 and 0.88. Each file is read through a copy whose
+  # capacitance unit carries the factor.
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  puts "capacitance scale $scale"
+  set copies {}
+  foreach {name spef} [list top $env(FLAT_TOP_SPEF) pipe $env(FLAT_PIPE_SPEF)] {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+      fail parasitics "$spef has no *C_UNIT 1 PF line"
+      exit 1
+    }
+    set copy [file rootname $env(FLAT_REPORT)]_$name.spef
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    dict set copies $name $copy
+  }
   set log [captured {
-    read_spef $env(FLAT_TOP_SPEF)
-    read_spef -path u_pipe_left $env(FLAT_PIPE_SPEF)
-    read_spef -path u_pipe_right $env(FLAT_PIPE_SPEF)
+    read_spef [dict get $copies top]
+    read_spef -path u_pipe_left [dict get $copies pipe]
+    read_spef -path u_pipe_right [dict get $copies pipe]
   }]
+  dict for {name copy} $copies {
+    file delete $copy
+  }
   set messages [split [string trimright $log \n] \n]
   if {[llength $messages] > 100} {
     set messages [lreplace $messages 100 end "[expr {[llength $messages] - 100}] more messages"]
