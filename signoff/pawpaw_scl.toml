@@ -1,6 +1,9 @@
 include = "signoff/pawpaw_scl.limits.toml"
 design = "design.json"
 
+# The merged GDS takes the decks over an hour on this die, against a 60-minute time-out a tool.
+patience = 3
+
 [files]
 synth = "build/pawpaw_scl/1_synth.v"
 odb = "build/pawpaw_scl/6_final.odb"
