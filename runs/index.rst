@@ -117,3 +117,30 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router)
      - see runs/06
+   * - 07_second_pass, pipe global route
+     - scl_pipe
+     - global route
+     - +0.014 (test controls free)
+     - 0
+     - +0.013
+     - 0
+     - not run
+     - n/a
+   * - 07_second_pass, pipe
+     - scl_pipe
+     - sign-off
+     - +0.079
+     - 0
+     - +0.003
+     - n/a
+     - 0 (router), 0 (DRC)
+     - 674,601
+   * - 07_second_pass, top
+     - pawpaw_scl
+     - final (flow)
+     - +0.085
+     - 0
+     - +0.052
+     - 0
+     - 0 (router)
+     - see runs/07

@@ -15,37 +15,37 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 
 ## Status
 
-Stepping A is not signed off. Both levels have been taken once through placement,
-clock tree, routing, fill and GDS. `signoff run` has run in full on the pipe; on
-the top every check reported except DRC and LVS, whose run on the merged GDS had
-not finished after 100 minutes when this state was committed. Every failure seen
-stands in `signoff/pending` with its figure and cause, and
-`runs/06_first_signoff.rst` records the runs. The routed pipe of that pass was
-built from the RTL before the vertical accumulator's fix, so its layout is older
-than the frozen RTL; the next pass rebuilds it.
+Stepping A is not signed off. Both levels have been taken twice through
+placement, clock tree, routing, fill and GDS, the second time on the frozen RTL.
+On that pass `signoff run` at the pipe gives `SIGNOFF OPEN` (27 checks pass,
+electrical open). The top's full run was still in its DRC decks when this state
+was committed; every top check that had reported by then passed apart from the
+listed mutant bar. Every failure stands in `signoff/pending` with its figure and
+cause, and `runs/07_second_pass.rst` records the runs.
 
 **RTL freeze** is declared at commit c2e8c48. From there on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Figures below come from the sign-off runs recorded in `runs/06_first_signoff.rst`
-(pipe: `SIGNOFF FAIL`, 19 checks passed, recorded in `runs/signoff.csv`), the
-bench of commit c2e8c48, and the run records named in each row.
+Figures below come from the second pass (`runs/07_second_pass.rst`, flow of
+commit 7e69d6a, sign-off figures in `runs/signoff.csv`), the bench of commit
+eee531e, and the run records named in each row.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe -2.210 ns (store write data), top -0.505 ns; flat across both levels -1.309 ns | runs/06 |
-| Hold, slow and fast | met | pipe +0.325 ns slow, +0.055 ns fast; flat -0.317 ns slow, -0.389 ns fast | runs/06 |
+| Main clock, slow corner | 8.47 ns | pipe +0.079 ns, top +0.085 ns in the flow; flat across both levels +0.167 ns | runs/07, `make check-flat-timing` |
+| Hold, slow and fast | met | pipe +0.131 ns slow, +0.003 ns fast; flat +0.131 ns slow, +0.003 ns fast | runs/07 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | `make check-latency` |
-| Cells | about 32,000 (estimate) | pipe 37,452 synthesized (43,507 placed), top 14,128 placed | runs/06 |
+| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,729 placed), top 14,147 placed | runs/07 |
 | Starting utilization, whole block | 53% | 52.7% | `make top-check` |
 | Outline | about 1.3:1 | 2421.12 x 1897.56 um (1.276 to 1), pipe 1180 x 1640 um | `make top-check` |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | `make check-layout-pipe`, `make check-layout-top` |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; top 99.3% / 99.1%, pipe 99.6% / 99.4% | `signoff run --only bench,coverage` |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18; top 25 and 19 (open) | `signoff run --only mutants` |
-| Static IR drop | 1% a level | pipe 0.09% (ideal supplies on its Metal5 pins) | runs/06 |
-| Spare cells | 3% in clusters within 120 um | pipe 3.38% (139 clusters, worst 112.9 um), top 3.51% (51 clusters, worst 113.4 um) | `make pipe-spares-check top-spares-check` |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4% | runs/07 |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18; top 25 of 30 (open) | runs/07 |
+| Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins) | runs/07 |
+| Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW) | runs/07 |
+| Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
 | Stepping B | metal-only, two changes | not started | |
 
@@ -53,27 +53,25 @@ bench of commit c2e8c48, and the run records named in each row.
 
 Closed: the specification with its review table, the reference and cycle models,
 the RTL of both levels (frozen), the testbench, constraints of both levels and
-modes, synthesis, placement, clock tree, routing, fill and GDS of both levels
-once, spare clusters with their report and check, the scan flush, layout, latency,
-four-state and flat-timing checks, and the first full sign-off run of the pipe.
+modes, synthesis, placement, clock tree, routing, fill and GDS of both levels,
+spare clusters with their report and check, the scan flush, layout, latency,
+four-state and flat-timing checks (flat timing passes at every mode and corner),
+and every pipe check but one.
 
 Open (each in `signoff/pending` or below):
 
-- Pipe: setup at the slow corner (store write data and reset recovery), tie-cell
-  fanout slew, capacitance, spare flops' clock slew, one spare tie net without
-  parasitics, Metal4 shorts at the coefficient store's pins (routing and LVS),
-  well spacing beside the stores (DRC), gatesim from random starts, and the
-  layout's age against the RTL. The next pass's fixes are in the flow and have
-  run through placement only (runs/06, last section: +0.932 ns placed, no
-  overflow in the congestion-only route); an earlier pass on the fixed RTL
-  without them showed 297 global-route overflow over the stores.
-- Top: setup -0.505 ns at the slow corner, the eleven scan ports without port
-  buffers, two pipe inputs that differ from the RTL, the mutant bar (25 of 30
-  against 26), and DRC and LVS, which have not yet run to the end.
-- Flat timing across the hierarchy fails (`make check-flat-timing`: setup -1.309
-  ns, hold -0.389 ns, one unannotated spare tie net).
+- Pipe electrical: three outputs of the coefficient store drive up to 67.8 fF
+  against the kit's 64 fF once routed and read at maximum RC. Global route
+  repairs capacitance on its own estimate, and the ECO repairs timing only; a
+  scratch ECO that buffers the store outputs left one antenna net, and is not
+  in the flow.
+- Top: the mutant bar (25 of 30 against 26), and DRC and LVS, which had not
+  reported when this state was committed.
 - The clock-path slew script is not written: the SDCs set no clock-path
-  transition limit, and sign-off's own clock slew check stands.
+  transition limit, and sign-off's own clock slew check stands (pipe 93 ps at
+  typ against 150).
+- `make signoff` has run its steps one by one, never end to end from a clean
+  checkout.
 - Stepping B.
 
 ## Running
