@@ -151,9 +151,9 @@ Top sign-off
 ------------
 
 ``signoff run signoff/pawpaw_scl.toml`` on this top, with the pipe's GDS merged,
-started with the pipe's run. Its DRC decks began 3 minutes in; every other check
-had reported within 7 minutes, and all passed except mutants (25 of 30 against
-26, the listed open row): lock, design, size, structure, placement, crossings,
+started with the pipe's run. Its DRC decks began 3 minutes in, and every check
+but DRC and LVS had reported within 10 minutes. All of them passed except
+mutants (25 of 30 against 26, open on its listed row): lock, design, size, structure, placement, crossings,
 antenna, equiv, parasitics, electrical (no port without a buffer), slack,
 corners, grid, routing, macros, constrained, clocks, exceptions, sdc, bench,
 coverage, rtl (568 of 568 pipe inputs), power, gatesim (24 of 24 from random
