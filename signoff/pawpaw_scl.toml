@@ -27,6 +27,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "scl_pipe"
 lef = "build/scl_pipe/views/scl_pipe.lef"
 gds = "build/scl_pipe/6_final.gds"
+report = "build/signoff_pipe/report.json"
 lib = { slow = "build/scl_pipe/views/scl_pipe_slow.lib", typical = "build/scl_pipe/views/scl_pipe_typ.lib", fast = "build/scl_pipe/views/scl_pipe_fast.lib" }
 
 [[inserted]]
