@@ -150,14 +150,74 @@ check-layout-pipe`` and ``make pipe-spares-check`` (149 clusters, 1,506 cells,
 Top sign-off
 ------------
 
-``signoff run signoff/pawpaw_scl.toml`` on this top, with the pipe's GDS merged,
-started with the pipe's run. Its DRC decks began 3 minutes in, and every check
-but DRC and LVS had reported within 10 minutes. All of them passed except
-mutants (25 of 30 against 26, open on its listed row): lock, design, size, structure, placement, crossings,
-antenna, equiv, parasitics, electrical (no port without a buffer), slack,
-corners, grid, routing, macros, constrained, clocks, exceptions, sdc, bench,
-coverage, rtl (568 of 568 pipe inputs), power, gatesim (24 of 24 from random
-starts) and ir.
+``SIGNOFF FAIL pawpaw_scl`` on this top, with the pipe's GDS merged: 26 checks
+pass (lock, design, size, structure, placement, crossings, antenna, equiv,
+parasitics, electrical, slack, corners, grid, routing, macros, constrained,
+clocks, exceptions, sdc, bench, coverage, rtl, power, gatesim, ir, goals),
+mutants is open on its row, and drc, lvs and levels fail. The run took about 2
+hours 20 minutes, of which the DRC decks took 139 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Check
+     - Figure
+     - Cause
+   * - drc
+     - 9,216 ``metal1_pin_Offgrid`` markers from the main deck; the extra
+       decks, front and wells have none
+     - every marker lies inside the kit's SRAM layout within the merged pipe
+       GDS, whose own run holds the SRAMs as black boxes; a ``tool:`` row
+   * - lvs
+     - 10 of 11 items; the pipe instance had nothing to show it clean
+     - the configuration did not name the pipe's sign-off report. With
+       ``report = "build/signoff_pipe/report.json"``, ``signoff run
+       signoff/pawpaw_scl.toml --only lvs,levels`` passes LVS (10 of 10)
+   * - levels
+     - no run had judged the pipe's GDS
+     - as above; with the report named, levels is open on the pipe's
+       electrical row
+   * - mutants
+     - 25 of 30 (2 more proved equivalent) against 26; control 95%
+     - the listed open row
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - Setup, func
+     - +0.085 ns slow, +1.971 ns typ, +3.016 ns fast
+   * - Hold
+     - func +0.243 ns slow, +0.120 ns typ, +0.052 ns fast; shift +0.052 ns
+       fast
+   * - Clocks
+     - latency 3.682 ns, skew 0.200 ns at slow; clock-pin slew 39 ps at typ;
+       port skew 0.035 ns
+   * - Layout
+     - 15,830 placed cells, 264,387 um2 of cells, 1.12 m of wire
+   * - Power and drop
+     - 21.1 mW for the top's own cells at the workload (clock 10.6 mW),
+       static IR drop 0.16% (1.92 mV)
+   * - Bench, coverage
+     - 16 of 16 runs, gatesim 24 of 24 from random starts, 99.3% of lines and
+       99.1% of branches
+
+``scripts/check_grid.py`` on the top's GDS (the command of ``make
+check-grid-top``) found no vertex off the 5 nm grid outside the kit's macros,
+and 9,216 inside them, in 14 minutes; ``make check-grid-broken`` passes a case
+with an off-grid shape inside a kit macro only and fails one with a shape in the
+top cell.
+
+The five surviving mutants are those of the first pass. A scratch bench built
+over the mutated netlist ran the eleven existing tests at 24 further seeds
+against each survivor (1,210 runs), and 72 runs of a stimulus aimed at the
+left pipe lagging the right against ``ready_left`` held high; every run
+passed, and the workload figures were unchanged under three of them. No rule in
+the specification was found that a port check could hold them to, so the bench
+is unchanged and the row stays open.
 
 The project's own checks: ``make check-scan-top`` (11 chains, the eight pipe
 chains of 741 or 742 flops and the top's 975, 974 and 84, flushed without a

@@ -137,10 +137,10 @@ router's total; DRC is the detailed router's count.
      - 674,601
    * - 07_second_pass, top
      - pawpaw_scl
-     - final (flow)
+     - sign-off
      - +0.085
      - 0
      - +0.052
      - 0
-     - 0 (router)
-     - see runs/07
+     - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
+     - 264,387

@@ -16,35 +16,39 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 ## Status
 
 Stepping A is not signed off. Both levels have been taken twice through
-placement, clock tree, routing, fill and GDS, the second time on the frozen RTL.
-On that pass `signoff run` at the pipe gives `SIGNOFF OPEN` (27 checks pass,
-electrical open). The top's full run was still in its DRC decks when this state
-was committed; every top check that had reported by then passed apart from the
-listed mutant bar. Every failure stands in `signoff/pending` with its figure and
-cause, and `runs/07_second_pass.rst` records the runs.
+placement, clock tree, routing, fill and GDS, the second time on the frozen RTL,
+and `signoff run` has run in full at both levels on that pass
+(`runs/07_second_pass.rst`). The pipe gives `SIGNOFF OPEN`: 27 checks pass and
+electrical is open. The top gives `SIGNOFF FAIL`: 26 checks pass, mutants is
+open, DRC fails only on markers inside the kit's SRAM layout (a `tool:` row,
+with the project's grid check standing in), and LVS and levels failed because
+the configuration did not yet name the pipe's sign-off report. With it named, a
+`--only lvs,levels` run passes LVS and leaves levels open on the pipe's row.
+Every failure stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit c2e8c48. From there on an RTL change needs a
 reason from a report, a review or a failing test.
 
 Figures below come from the second pass (`runs/07_second_pass.rst`, flow of
-commit 7e69d6a, sign-off figures in `runs/signoff.csv`), the bench of commit
-eee531e, and the run records named in each row.
+commit 7e69d6a, sign-off figures in `runs/signoff.csv` from the runs of commits
+3669a1f and ee3e6df), the bench of commit eee531e, and the run records named in
+each row.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.079 ns, top +0.085 ns in the flow; flat across both levels +0.167 ns | runs/07, `make check-flat-timing` |
-| Hold, slow and fast | met | pipe +0.131 ns slow, +0.003 ns fast; flat +0.131 ns slow, +0.003 ns fast | runs/07 |
+| Main clock, slow corner | 8.47 ns | pipe +0.079 ns, top +0.085 ns; flat across both levels +0.167 ns | runs/07, `make check-flat-timing` |
+| Hold, slow and fast | met | pipe +0.131 ns slow, +0.003 ns fast; top +0.243 ns and +0.052 ns; flat +0.131 ns and +0.003 ns | runs/07 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | `make check-latency` |
-| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,729 placed), top 14,147 placed | runs/07 |
+| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,729 placed), top 10,863 synthesized (15,830 placed) | runs/07 |
 | Starting utilization, whole block | 53% | 52.7% | `make top-check` |
 | Outline | about 1.3:1 | 2421.12 x 1897.56 um (1.276 to 1), pipe 1180 x 1640 um | `make top-check` |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | `make check-layout-pipe`, `make check-layout-top` |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4% | runs/07 |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/07 |
 | Mutants | 26 of 30, 14 of 20 | pipe 27 and 18; top 25 of 30 (open) | runs/07 |
-| Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins) | runs/07 |
-| Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW) | runs/07 |
+| Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins), top 0.16% | runs/07 |
+| Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
 | Stepping B | metal-only, two changes | not started | |
@@ -54,22 +58,29 @@ eee531e, and the run records named in each row.
 Closed: the specification with its review table, the reference and cycle models,
 the RTL of both levels (frozen), the testbench, constraints of both levels and
 modes, synthesis, placement, clock tree, routing, fill and GDS of both levels,
-spare clusters with their report and check, the scan flush, layout, latency,
-four-state and flat-timing checks (flat timing passes at every mode and corner),
-and every pipe check but one.
+spare clusters with their report and check, the scan flush, layout, grid,
+latency, four-state and flat-timing checks (flat timing passes at every mode and
+corner), every pipe check but electrical, and every top check but those below.
 
 Open (each in `signoff/pending` or below):
 
 - Pipe electrical: three outputs of the coefficient store drive up to 67.8 fF
   against the kit's 64 fF once routed and read at maximum RC. Global route
-  repairs capacitance on its own estimate, and the ECO repairs timing only; a
-  scratch ECO that buffers the store outputs left one antenna net, and is not
-  in the flow.
-- Top: the mutant bar (25 of 30 against 26), and DRC and LVS, which had not
-  reported when this state was committed.
+  repairs capacitance on its own estimate, which read 64.8 fF on the worst of
+  them, and the ECO repairs timing only; a scratch ECO that buffers the store
+  outputs left one antenna net, and is not in the flow.
+- Top DRC: 9,216 `metal1_pin_Offgrid` markers, every one inside the kit's SRAM
+  layout in the merged pipe GDS. The pipe's own run holds the SRAMs as black
+  boxes; the top's reads the pipe's GDS whole. The row starts with `tool:`, and
+  `make check-grid-top` stands in (no off-grid vertex outside the kit's macros).
+- Top LVS and levels in the full run: the pipe's sign-off report is now named
+  in `signoff/pawpaw_scl.toml`, and a `--only lvs,levels` run passes LVS; a
+  full run with it has not been made. Levels stays open until the pipe passes.
+- Top mutants: 25 of 30 against 26. No rule of the specification was found that
+  a port check could hold the five survivors to (runs/07).
 - The clock-path slew script is not written: the SDCs set no clock-path
-  transition limit, and sign-off's own clock slew check stands (pipe 93 ps at
-  typ against 150).
+  transition limit, and sign-off's own clock slew check stands (pipe 93 ps, top
+  39 ps at typ against 150).
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
 - Stepping B.
@@ -85,11 +96,11 @@ at both levels, the pipe's flow through placement with its floorplan check and e
 sign-off, the pipe's clock tree and views, the top's placement on those views with
 its floorplan check and early sign-off, the latency and four-state checks, the spare
 rules on both placed databases with the rules' own failure on a database without a
-cluster, and the layout checks' failures on bad layouts.
+cluster, and the layout and grid checks' failures on bad layouts.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, and runs `signoff run` at both levels and the project's own
-checks (flat timing, scan flush, layout, spares, four-state, latency). It runs
+checks (flat timing, scan flush, layout, grid, spares, four-state, latency). It runs
 outside CI and prints the steps that failed.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
