@@ -53,3 +53,7 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_pair_mpixel_per_s"
 min = 236.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4594300
