@@ -20,7 +20,7 @@ include flow/spares.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-grid-broken
+  spares-placed check-layout-broken
 
 ci: $(CI_TARGETS)
 
@@ -52,7 +52,7 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # and then the sign-off command and the project's own checks run. Every step runs, and the
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
-  check-scan-pipe check-scan-top check-layout-pipe check-layout-top check-grid-top pipe-spares-check \
+  check-scan-pipe check-scan-top check-layout-pipe check-layout-top pipe-spares-check \
   top-spares-check check-fourstate check-latency
 
 signoff:

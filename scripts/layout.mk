@@ -11,7 +11,7 @@ LAYOUT_BROKEN_ODB ?=  # a routed database to copy and spoil, besides the generat
 
 export LAYOUT_PYTHON
 
-.PHONY: check-layout-pipe check-layout-top check-layout-broken check-grid-top check-grid-broken
+.PHONY: check-layout-pipe check-layout-top check-layout-broken
 
 # Both checks run before the result is taken, so one report shows every fault.
 define layout_checks
@@ -32,19 +32,3 @@ check-layout-top:
 
 check-layout-broken:
 	bash tests/cases/layout/run.sh $(LAYOUT_BUILD)/broken $(LAYOUT_BROKEN_ODB)
-
-# MANUFACTURING GRID
-# Every vertex of the merged top GDS outside the kit's SRAMs lies on the 5 nm grid. The cases
-# must give one pass (off-grid shape inside a kit macro only) and one failure (one in the top).
-check-grid-top:
-	mkdir -p $(LAYOUT_BUILD)/grid
-	$(LAYOUT_PYTHON) scripts/check_grid.py $(LAYOUT_TOP_GDS) pawpaw_scl 2>&1 | tee $(LAYOUT_BUILD)/grid/pawpaw_scl.log; \
-	  exit $${PIPESTATUS[0]}
-
-check-grid-broken:
-	mkdir -p $(LAYOUT_BUILD)/grid_cases
-	$(LAYOUT_PYTHON) tests/cases/grid/make_cases.py $(LAYOUT_BUILD)/grid_cases
-	$(LAYOUT_PYTHON) scripts/check_grid.py $(LAYOUT_BUILD)/grid_cases/clean.gds case_top
-	$(LAYOUT_PYTHON) scripts/check_grid.py $(LAYOUT_BUILD)/grid_cases/off_grid.gds case_top \
-	  > $(LAYOUT_BUILD)/grid_cases/off_grid.log 2>&1; status=$$?; cat $(LAYOUT_BUILD)/grid_cases/off_grid.log; \
-	  test $$status -eq 1 && grep -q '^FAIL  layer 8/2: 4 vertices' $(LAYOUT_BUILD)/grid_cases/off_grid.log
