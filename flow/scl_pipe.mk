@@ -36,7 +36,7 @@ pipe-place: $(PIPE_BUILD)/5_place.odb
 pipe-cts: $(PIPE_BUILD)/6_cts.odb
 pipe-grt: $(PIPE_BUILD)/7_grt.odb
 pipe-route: $(PIPE_BUILD)/8_route.odb
-pipe-eco: $(PIPE_BUILD)/8_eco.odb
+pipe-eco: $(PIPE_BUILD)/8_eco2.odb
 pipe-final: $(PIPE_BUILD)/6_final.odb $(PIPE_BUILD)/6_final.gds
 pipe-views: $(PIPE_VIEWS)/scl_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VIEWS)/scl_pipe_$(corner).lib)
 
@@ -71,10 +71,13 @@ $(PIPE_BUILD)/7_grt.odb: $(PIPE_BUILD)/6_cts.odb flow/scl_pipe/grt.tcl flow/scl_
 $(PIPE_BUILD)/8_route.odb: $(PIPE_BUILD)/7_grt.odb flow/scl_pipe/route.tcl
 	$(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_route.log flow/scl_pipe/route.tcl
 
-$(PIPE_BUILD)/8_eco.odb: $(PIPE_BUILD)/8_route.odb flow/scl_pipe/eco.tcl flow/scl_pipe/parasitics.tcl $(PIPE_SDC)
-	QT_QPA_PLATFORM=offscreen $(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_eco.log flow/scl_pipe/eco.tcl
+$(PIPE_BUILD)/8_eco.odb: $(PIPE_BUILD)/8_route.odb flow/scl_pipe/eco.tcl flow/scl_pipe/parasitics.tcl flow/scl_pipe/layers.tcl $(PIPE_SDC)
+	ECO_FROM=8_route ECO_TO=8_eco QT_QPA_PLATFORM=offscreen $(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_eco.log flow/scl_pipe/eco.tcl
 
-$(PIPE_BUILD)/6_final.odb: $(PIPE_BUILD)/8_eco.odb flow/scl_pipe/final.tcl flow/scl_pipe/parasitics.tcl flow/spares.tcl
+$(PIPE_BUILD)/8_eco2.odb: $(PIPE_BUILD)/8_eco.odb flow/scl_pipe/eco.tcl flow/scl_pipe/parasitics.tcl flow/scl_pipe/layers.tcl $(PIPE_SDC)
+	ECO_FROM=8_eco ECO_TO=8_eco2 QT_QPA_PLATFORM=offscreen $(PIPE_ROUTE_OPENROAD) -log $(PIPE_BUILD)/logs/8_eco2.log flow/scl_pipe/eco.tcl
+
+$(PIPE_BUILD)/6_final.odb: $(PIPE_BUILD)/8_eco2.odb flow/scl_pipe/final.tcl flow/scl_pipe/parasitics.tcl flow/spares.tcl
 	QT_QPA_PLATFORM=offscreen $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/6_final.log flow/scl_pipe/final.tcl
 
 # GDS

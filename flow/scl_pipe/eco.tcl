@@ -1,13 +1,20 @@
 source flow/scl_pipe/open.tcl
 source flow/scl_pipe/parasitics.tcl
-open_stage 8_route.odb
+source flow/scl_pipe/layers.tcl
+
+# ROUNDS
+# The first round starts from the detailed route and the second from the first round, since the
+# reroute of the first round's changed nets moved some paths by over 0.1 ns.
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+open_stage $from.odb
 set block [ord::get_db_block]
 
 # TIMING FROM EXTRACTION
-# The routing stage extracted the database after saving it; extraction in this session would add
+# The stage before extracted the database after saving it; extraction in this session would add
 # patches that the router refuses (DRT-1010). The constraints follow the parasitics, as in
 # sign-off, since the port budgets count from the mean clock arrival.
-read_corner_spefs $::build/8_route.spef
+read_corner_spefs $::build/$from.spef
 set ::clock_tree_built 1
 read_constraints
 puts "routed, before repair:"
@@ -21,7 +28,7 @@ report_worst_slack -min -digits 3
 # to a store's edge. Each signal net in the route's report loses its wires, and where the other
 # party is a supply, a store or an obstruction, its layer is closed over the spot, so that the net
 # passes another way. Closing Metal4 over whole stores instead overflowed the global route by 297.
-set file [open $::build/reports/8_route_drc.rpt]
+set file [open $::build/reports/${from}_drc.rpt]
 set drc_text [read $file]
 close $file
 set tech [ord::get_db_tech]
@@ -80,7 +87,18 @@ set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# The incremental global route and the antenna repair's routing use the global-route stage's
+# layer model. Without it the router closes Metal5 over the stores, and with the hold buffers of
+# a 50 ps margin the incremental route of this stage reported congestion, whose guides the
+# detailed router then refused after the first round of diodes (DRT-0352).
+set_global_routing_model
 global_route -start_incremental
+
+# DRIVE LIMITS
+# Slew and capacitance are repaired on the extracted parasitics with the global-route stage's
+# margins, but with no wire-length cut. On the third pass an xnor2_1 in the vertical filter drove
+# two loads 400 um away, which sign-off read at 2.69 ns of slew against the cell's 2.51.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # FAR CLOCK PINS
@@ -109,7 +127,10 @@ foreach pin $far_pins {
 puts "$index clock pins over 0.15 ns buffered"
 
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.02
+# Hold is repaired with 50 ps beyond the clock's 50 ps hold uncertainty: stepping B reroutes
+# nets on this database and can add no buffer, and with 20 ps the fast corner signed off at
+# +0.003 ns on the second pass.
+repair_timing -hold -hold_margin 0.05
 puts "after repair, before routing again:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -142,22 +163,25 @@ dict for {name net} $touched {
 }
 puts "[expr {[llength [$block getInsts]] - [dict size $cells]}] cells added, [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
+unset_global_routing_model
 global_connect
 
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5
-set drc_report $::build/reports/8_eco_drc.rpt
+set drc_report $::build/reports/${to}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 # Two rounds left one Metal2 ratio of 278 against 200 behind a wire buffer, so the repair keeps
 # a margin and may take four rounds.
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
+  set_global_routing_model
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  unset_global_routing_model
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   incr rounds
 }
-set antenna_nets [check_antennas -report_file $::build/reports/8_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $::build/reports/${to}_antennas.rpt]
 
 # RESULT
 set file [open $drc_report]
@@ -166,4 +190,8 @@ close $file
 puts "eco route: $markers violations, $rounds antenna rounds, $antenna_nets nets over an antenna ratio"
 report_design_area
 
-save_stage 8_eco.odb
+save_stage $to.odb
+
+# PARASITICS FOR THE NEXT ROUND
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::build/$to.spef

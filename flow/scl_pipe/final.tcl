@@ -1,7 +1,7 @@
 source flow/scl_pipe/open.tcl
 source flow/scl_pipe/parasitics.tcl
 source flow/spares.tcl
-open_stage 8_eco.odb
+open_stage 8_eco2.odb
 set ::clock_tree_built 1
 read_constraints
 

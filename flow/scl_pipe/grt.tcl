@@ -41,7 +41,10 @@ report_worst_slack -min -digits 3
 
 # Long wires are cut at 500 um whatever their estimate: the store write data bus read 0.26 pF
 # behind an a22oi_1 once extracted, against much less on global-route parasitics.
-repair_design -max_wire_length 500
+# Capacitance is repaired with 20% margin, as at placement, against sign-off's maximum-RC
+# extraction (1.12 times the capacitance); the coefficient store's outputs read 64.8 fF on the
+# global route's own estimate on the second pass, before any margin.
+repair_design -max_wire_length 500 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -150,7 +150,39 @@ stitch_scan_chains $chains scan_en
 # chained sg13g2_buf_1 stages of 0.8 ns each on the filters' wide nets.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -pre_placement
+
+# COEFFICIENT STORE OUTPUTS
+# The coefficient store's read data goes to the horizontal filter's coefficient registers and to
+# the vertical accumulator, which sit up to 480 um from its pin edge, while its Liberty allows
+# 64 fF on each output at the slow corner. On the second pass three outputs read 65.3 to 67.8 fF
+# at maximum RC: the repair buffers stood beside the loads, and the wire from the pin to them
+# was the store's load. Each output now gets a buffer in the row below its own pin, which the
+# later repairs keep. They get their supplies before dont_touch, which global_connect respects.
+set coefficient_store [$block findInst u_coef/g_narrow.u_macro]
+set store_bottom [ord::dbu_to_microns [[$coefficient_store getBBox] yMin]]
+if {[$coefficient_store getOrient] ne "R0"} {
+  utl::error FLW 52 "the coefficient store is not in R0, so its pins are not on its lower edge"
+}
+set index 0
+foreach iterm [$coefficient_store getITerms] {
+  if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $x] [expr {$store_bottom - 7.0}]] \
+    -buffer_name coef_dout_$index
+  incr index
+}
+set coefficient_buffers [get_cells -hierarchical *coef_dout_*]
+if {$index != 32 || [llength $coefficient_buffers] != 32} {
+  utl::error FLW 53 "[llength $coefficient_buffers] buffers for $index coefficient store outputs, not 32"
+}
+global_connect
+set_dont_touch $coefficient_buffers
+puts "[llength $coefficient_buffers] coefficient store outputs buffered at the pin"
+
+# Capacitance is repaired with 20% margin: sign-off reads the routed nets at maximum RC, with
+# 1.12 times the extracted capacitance.
+repair_design -pre_placement -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 puts "before timing repair:"
