@@ -17,10 +17,11 @@ include tests/scan.mk
 include scripts/flat_timing.mk
 include scripts/layout.mk
 include flow/spares.mk
+include scripts/xor.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-grid-broken
+  spares-placed check-layout-broken check-grid-broken check-xor-broken
 
 ci: $(CI_TARGETS)
 
