@@ -49,7 +49,7 @@ top-image: $(TOP_BUILD)/reports/3_place.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final_spare_placement.rpt
 
 # SYNTHESIS
 $(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.v) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_keep.tcl $(TOP_MACRO_FILES)
@@ -100,6 +100,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_FLOW)/route.tcl $(TOP_BUILD)/5_1_grt.odb $(TOP
 # The stage writes 6_final.odb with its netlist, DEF and SPEF beside it.
 $(TOP_BUILD)/6_final.odb: $(TOP_FLOW)/final.tcl flow/spares.tcl $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON)
 	$(call top_stage,final,6_final)
+
+# SPARE PLACEMENT REPORT
+# Written from the final database in a session of its own, as for the pipe.
+$(TOP_BUILD)/reports/6_final_spare_placement.rpt: $(TOP_BUILD)/6_final.odb flow/spares.tcl flow/spares_report.tcl flow/write_spare_report.tcl
+	$(MAKE) --no-print-directory spares-report SPARE_DB=$< SPARE_REPORT=$@ SPARE_USED=
 
 # GDS
 # KLayout reads the DEF with a run-time copy of the platform's technology file, whose LEF paths

@@ -37,7 +37,7 @@ pipe-cts: $(PIPE_BUILD)/6_cts.odb
 pipe-grt: $(PIPE_BUILD)/7_grt.odb
 pipe-route: $(PIPE_BUILD)/8_route.odb
 pipe-eco: $(PIPE_BUILD)/8_eco.odb
-pipe-final: $(PIPE_BUILD)/6_final.odb $(PIPE_BUILD)/6_final.gds
+pipe-final: $(PIPE_BUILD)/6_final.odb $(PIPE_BUILD)/6_final.gds $(PIPE_BUILD)/reports/6_final_spare_placement.rpt
 pipe-views: $(PIPE_VIEWS)/scl_pipe.lef $(foreach corner,slow typ fast,$(PIPE_VIEWS)/scl_pipe_$(corner).lib)
 
 # SYNTHESIS
@@ -76,6 +76,12 @@ $(PIPE_BUILD)/8_eco.odb: $(PIPE_BUILD)/8_route.odb flow/scl_pipe/eco.tcl flow/sc
 
 $(PIPE_BUILD)/6_final.odb: $(PIPE_BUILD)/8_eco.odb flow/scl_pipe/final.tcl flow/scl_pipe/parasitics.tcl flow/spares.tcl
 	QT_QPA_PLATFORM=offscreen $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/6_final.log flow/scl_pipe/final.tcl
+
+# SPARE PLACEMENT REPORT
+# Written from the final database in a session of its own, so that the report can change without
+# making the layout stages stale.
+$(PIPE_BUILD)/reports/6_final_spare_placement.rpt: $(PIPE_BUILD)/6_final.odb flow/spares.tcl flow/spares_report.tcl flow/write_spare_report.tcl
+	$(MAKE) --no-print-directory spares-report SPARE_DB=$< SPARE_REPORT=$@ SPARE_USED=
 
 # GDS
 # KLayout reads the DEF with a run-time copy of the platform's technology file, whose LEF paths
