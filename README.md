@@ -108,3 +108,32 @@ Tools the project needs, as installed on the build machine: the `signoff` comman
 (`sta`), Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3
 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and
 is rebuilt by `make`; a stage is redone when the content of its inputs changes.
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes, for each stepping's
+top and pipe, from their final databases as they stand (`make handoff-a` and
+`make handoff-b` for one stepping). It is a step of `make signoff`. Stepping A's
+views go to `build/handoff/a/`, stepping B's to `build/handoff/b/`, one folder
+for each level, with a `MANIFEST` of sizes and SHA-256 sums. A missing database
+or view fails the target, so `handoff-b` fails until stepping B's ECO stages have
+written `build/scl_pipe_b` and `build/pawpaw_scl_b`.
+
+| View | Files | Made by |
+| --- | --- | --- |
+| Layout | `LEVEL.gds` | the final stage's GDS |
+| Abstract | `LEVEL.lef` | the pipe's from its flow (`views/`), the top's by `write_abstract_lef` |
+| Timing models | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | the pipe's from its flow; the top's by `write_timing_model`, one corner a session, on the pipe's models of that corner |
+| Netlist | `LEVEL.v` | the final stage's netlist |
+| Parasitics | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | the final stage's extraction with the kit's `rcx_patterns.rules`, every capacitance scaled by 1.12, 1.0 and 0.88 as sign-off reads each corner |
+| Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | the project's SDC of the mode read on the final layout and written out resolved by `write_sdc`, so that it sources no file |
+| Spare cells | `LEVEL_spare_placement.rpt` | every cluster's cells, places and pin sources, and the worst distance to a cluster; on stepping B, the spares each change used |
+| Base layers | `LEVEL_base_layer_xor.rpt` (stepping B) | `scripts/xor_base.py` against stepping A's GDS, Activ through Cont |
+
+Each written SDC is read again in a session of its own in place of the project's,
+and must reproduce its slack, worst port endpoints and setup checks at both
+corners. `make check-handoff-broken` shows that check failing on an SDC with one
+input delay dropped and on one that sources a file. The XOR alone runs as `make
+check-xor-pipe` and `make check-xor-top` (`XOR_A` and `XOR_B` name other GDS
+files), and the spare report as `make spares-report SPARE_DB=... SPARE_REPORT=...`
+with `SPARE_USED` naming stepping B's list of used spares.
