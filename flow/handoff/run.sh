@@ -21,7 +21,7 @@ run() {
     tail -20 "$out/logs/$name.log"
     fail "$name failed, see $out/logs/$name.log"
   fi
-  grep -E '^(saved|worst|spare placement|worst distance|spares in use|base layers|compared|.*stands alone|.*scaled by)' \
+  grep -E '^(saved|(slow|fast) (max|min) worst|spare placement|worst distance|spares in use|base layers|compared|.*stands alone|.*scaled by)' \
     "$out/logs/$name.log" || true
 }
 
