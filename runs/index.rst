@@ -144,3 +144,12 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
      - 264,387
+   * - 08_handoff (hand-off SDC sessions)
+     - both
+     - hand-off views
+     - pipe +0.090, top +0.085
+     - 0
+     - pipe +0.003, top +0.052
+     - n/a
+     - n/a
+     - n/a
