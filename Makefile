@@ -43,11 +43,13 @@ early-top: build/pawpaw_scl/3_place.odb pipe-views
 
 checks: check-latency check-fourstate
 
-# Spare rules on the placed databases, and the rules' own failure on a database without a cluster.
+# Spare rules on the placed databases, the rules' own failure on a database without a cluster, and
+# the placement report's marks of used spares.
 spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 	$(MAKE) --no-print-directory pipe-spares-check SPARE_PIPE_DB=$(PIPE_BUILD)/5_place.odb
 	$(MAKE) --no-print-directory top-spares-check SPARE_TOP_DB=$(TOP_BUILD)/3_place.odb
 	$(MAKE) --no-print-directory check-spares-broken SPARE_BROKEN_SOURCE=$(PIPE_BUILD)/5_place.odb
+	$(MAKE) --no-print-directory check-spare-report-broken SPARE_CASE_SOURCE=$(PIPE_BUILD)/5_place.odb
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS from the committed files, the top on the routed pipe's views,

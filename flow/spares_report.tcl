@@ -19,7 +19,8 @@ proc spare_pin_source {iterm} {
 }
 
 # A spare is in use once an input other than a flop's clock and scan pins leaves its tie cell, or
-# once a gate's output drives anything. Spare flops are clocked and in a chain from the start.
+# once an output other than a flop's Q drives anything. Spare flops are clocked and in a chain
+# from the start, their Q feeding the next flop's scan input.
 proc spare_in_use {inst} {
   set flop [string match *sdfrbp* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
@@ -29,7 +30,7 @@ proc spare_in_use {inst} {
       if {![string match tie* [spare_pin_source $iterm]]} {
         return 1
       }
-    } elseif {[$iterm isOutputSignal] && !$flop && [$iterm getNet] ne "NULL"} {
+    } elseif {[$iterm isOutputSignal] && !($flop && $pin eq "Q") && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]
       if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
         return 1
