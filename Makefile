@@ -17,10 +17,12 @@ include tests/scan.mk
 include scripts/flat_timing.mk
 include scripts/layout.mk
 include flow/spares.mk
+include scripts/xor.mk
+include flow/handoff.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken
+  spares-placed check-layout-broken check-xor-broken
 
 ci: $(CI_TARGETS)
 
@@ -41,11 +43,13 @@ early-top: build/pawpaw_scl/3_place.odb pipe-views
 
 checks: check-latency check-fourstate
 
-# Spare rules on the placed databases, and the rules' own failure on a database without a cluster.
+# Spare rules on the placed databases, the rules' own failure on a database without a cluster, and
+# the placement report's marks of used spares.
 spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 	$(MAKE) --no-print-directory pipe-spares-check SPARE_PIPE_DB=$(PIPE_BUILD)/5_place.odb
 	$(MAKE) --no-print-directory top-spares-check SPARE_TOP_DB=$(TOP_BUILD)/3_place.odb
 	$(MAKE) --no-print-directory check-spares-broken SPARE_BROKEN_SOURCE=$(PIPE_BUILD)/5_place.odb
+	$(MAKE) --no-print-directory check-spare-report-broken SPARE_CASE_SOURCE=$(PIPE_BUILD)/5_place.odb
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS from the committed files, the top on the routed pipe's views,
@@ -53,7 +57,7 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
   check-scan-pipe check-scan-top check-layout-pipe check-layout-top pipe-spares-check \
-  top-spares-check check-fourstate check-latency
+  top-spares-check check-fourstate check-latency handoff
 
 signoff:
 	@passed=0; failed=""; \
