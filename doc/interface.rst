@@ -524,8 +524,12 @@ order.
   side performed before the reset may complete normally. A coefficient write in
   flight may or may not reach the stores. Apart from that, no access both takes
   effect and returns an error.
-* After ``rst_n`` rises, ``vin_ready`` rises within 4 ``clk`` cycles, and beats
-  are dropped silently until software sets ENABLE.
+* After ``rst_n`` rises, ``vin_ready`` is low at the first two rising ``clk``
+  edges and goes high at the third, so the first beat can transfer at the
+  fourth. The edges are counted from the first one after the release. When
+  ``rst_n`` rises within the recovery and removal window of a ``clk`` edge, that
+  edge may or may not count, and ``vin_ready`` then goes high one edge earlier
+  or later than this. Beats are dropped silently until software sets ENABLE.
 * After ``rst_n`` rises, the ``clk`` domain leaves reset through its
   synchronizer and the APB side learns that it runs through another, which
   takes up to about 3 ``clk`` plus 3 ``pclk`` periods. Until then an APB access
@@ -573,7 +577,8 @@ Test ports
 ``scan_en`` and ``test_mode`` are low in functional operation. In the ``shift``
 mode both clocks run at 40 ns. ``test_mode`` high bypasses both reset
 synchronizers and disables the SRAMs, and ``scan_en`` high shifts the chains and
-opens all clock gates. No chain mixes clocks.
+opens all clock gates. No chain mixes clocks. With ``test_mode`` high,
+``vin_ready`` goes high at the first rising ``clk`` edge after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

@@ -828,15 +828,47 @@ module pawpaw_scl_tb;
       rst_n = 1'b1;
       clk_release_time = $realtime;
       fork
-        check_ready_after_reset();
+        check_ready_after_reset(3);
       join_none
     end
     if (pclk_side) presetn = 1'b1;
   endtask
 
-  task automatic check_ready_after_reset();
-    repeat (5) @(posedge clk);
-    if (rst_n && !vin_ready) fail("vin_ready still low 4 cycles after rst_n rose");
+  // READY AFTER THE RELEASE
+  // vin_ready rises at a fixed clk edge after rst_n rises, counting the edges after the release.
+  // A release within RELEASE_WINDOW of an edge may or may not be seen by that edge, so the
+  // count may then be one higher, or one lower when the release coincides with the edge before.
+  localparam real RELEASE_WINDOW = 0.5;
+
+  realtime last_clk_edge = -100.0;
+  int      ready_releases_checked = 0;
+
+  always @(posedge clk) last_clk_edge = $realtime;
+
+  task automatic check_ready_after_reset(int expected_edges);
+    realtime released;
+    int edges;
+    int low_edges;
+    int high_edges;
+
+    released = $realtime;
+    low_edges = expected_edges;
+    high_edges = expected_edges;
+    if (released - last_clk_edge < RELEASE_WINDOW) low_edges--;
+    edges = 0;
+    forever begin
+      @(posedge clk);
+      if (edges == 0 && $realtime - released < RELEASE_WINDOW) high_edges++;
+      edges++;
+      #(clk_period / 4.0);
+      if (!rst_n) return;
+      if (vin_ready === 1'b1 || edges > high_edges) break;
+    end
+    ready_releases_checked++;
+    if (vin_ready !== 1'b1)
+      fail($sformatf("vin_ready still low %0d clk edges after rst_n rose", edges));
+    else if (edges < low_edges || edges > high_edges)
+      fail($sformatf("vin_ready rose at clk edge %0d after rst_n rose, expected edge %0d", edges, expected_edges));
   endtask
 
   // The clk domain leaves reset through its synchronizer, and the APB side learns it through
@@ -1715,6 +1747,8 @@ module pawpaw_scl_tb;
     expect_errors("resets");
 
     test_mode_reset();
+    if (ready_releases_checked < 5)
+      fail($sformatf("vin_ready checked after only %0d rst_n releases", ready_releases_checked));
   endtask
 
   // Test mode hands both reset pins straight to their domains, so the input port's register
@@ -1733,6 +1767,9 @@ module pawpaw_scl_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     clk_release_time = $realtime;
+    fork
+      check_ready_after_reset(1);
+    join_none
     @(posedge clk);
     @(posedge clk);
     if (vin_ready !== 1'b1) fail("vin_ready low one clk cycle after rst_n rose in test mode");
