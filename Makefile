@@ -20,7 +20,7 @@ include flow/spares.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-grid-broken
+  spares-placed check-layout-broken check-grid-broken check-seam-go check-seam-go-broken
 
 ci: $(CI_TARGETS)
 

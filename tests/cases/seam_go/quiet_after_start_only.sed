@@ -1,0 +1,1 @@
+s/if ((state == START) | go)$/if (state == START)/
