@@ -184,6 +184,50 @@ transferred beat.
   once its line stores are full, holds ``vin_ready`` low. No beat is lost or
   repeated.
 
+Input flow control
+~~~~~~~~~~~~~~~~~~
+
+The block stores a source line as 60-bit words of two pixels in each pipe, and
+each pipe takes its words through a four-word write buffer. Beat *i* of a line
+(the first beat is 0, Wh is the half width) carries these words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Beats that carry it
+   * - left main
+     - odd *i* when Wh is even, even *i* when Wh is odd, and the line's last
+       beat
+   * - left guard
+     - odd *i* below 16
+   * - right main
+     - odd *i* and the line's last beat
+   * - right guard
+     - *i* from Wh − 16 with *i* + Wh odd, except a frame's first beat
+
+A buffer sends one word a cycle to its pipe while it holds a word and a credit.
+Each pipe has four credits. A sent word's credit can be used again six cycles
+after the cycle in which the word was sent, when the pipe writes the word as
+soon as it arrives.
+
+``vin_ready`` is a register. In each cycle the block sets it for the next cycle
+high exactly when the pending rule below does not hold it low and, for each
+pipe, the words in the buffer after this cycle plus the most words that the
+beats still able to transfer may add come to at most four. Those beats are the
+next beat while ``vin_ready`` is low, and the next two while it is high. A beat
+is counted at one word, plus one for a guard word when its index is one that
+carries a guard word for that pipe. Across a frame boundary, at a frame's first
+beat and in a frame's last source line a beat is counted at two words.
+
+A beat's words enter the buffer in the cycle after the beat transfers. In the
+first two source lines of a frame that finds the block idle (no frame in either
+side and every earlier word written), no store is read and the pipes write
+every word as it arrives. ``vin_ready`` then follows this rule in every cycle.
+Later, reads take store cycles, writes wait behind the reads, and the credits
+come back later.
+
 Frames and lines
 ----------------
 

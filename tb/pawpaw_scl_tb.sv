@@ -487,6 +487,166 @@ module pawpaw_scl_tb;
     if (input_row == input_frame.height) input_frame = null;
   endfunction
 
+  // INPUT FLOW MODEL
+  // From a frame's vin_sof beat on an idle block through its first two source lines, no store is
+  // read and every word may be written at once. The write buffers and their credits then follow
+  // the interface document's rule exactly, so vin_ready is predicted in every cycle. The model
+  // steps over the cycle that an edge ends, with the beat that the edge before it accepted.
+  localparam int FLOW_BUFFER_WORDS = 4;
+  localparam int FLOW_CREDITS = 4;
+  localparam int FLOW_CREDIT_RETURN = 6;   // cycles from a word's send until its credit is used
+  localparam int FLOW_IDLE_CYCLES = 40;
+
+  bit flow_active = 1'b0;
+  bit flow_last = 1'b0;
+  int flow_idle_cycles = 0;
+  int flow_frames_checked = 0;
+  int flow_cycles_checked = 0;
+
+  bit flow_ready;
+  bit flow_beat_valid;
+  bit flow_beat_sof;
+  bit flow_beat_eol;
+  bit flow_take_sof;
+  bit flow_in_frame;
+  int flow_index;
+  int flow_lines_left;
+  int flow_lines_ended;
+  int flow_half;
+  int flow_height;
+  int flow_last_beat;
+  int flow_guard_first;
+  bit flow_half_odd;
+  int flow_count[2];
+  int flow_credits[2];
+  bit flow_sent[2][FLOW_CREDIT_RETURN];
+
+  function automatic void flow_start(int half, int height);
+    flow_active = 1'b1;
+    flow_last = 1'b0;
+    flow_ready = 1'b1;
+    flow_beat_valid = 1'b1;
+    flow_beat_sof = 1'b1;
+    flow_beat_eol = vin_eol;
+    flow_take_sof = 1'b1;
+    flow_in_frame = 1'b0;
+    flow_index = 0;
+    flow_lines_ended = 0;
+    flow_half = half;
+    flow_height = height;
+    for (int side = 0; side < 2; side++) begin
+      flow_count[side] = 0;
+      flow_credits[side] = FLOW_CREDITS;
+      for (int k = 0; k < FLOW_CREDIT_RETURN; k++) flow_sent[side][k] = 1'b0;
+    end
+  endfunction
+
+  function automatic void flow_step();
+    bit active;
+    bit line_end;
+    bit frame_end;
+    bit pad;
+    bit odd;
+    bit in_frame_next;
+    bit uncertain_near;
+    bit uncertain_far;
+    bit last_line_next;
+    bit ready_next;
+    int lines_base;
+    int index_next;
+    int index_after;
+    int lines_left_next;
+    int pushes[2];
+    bit due_near[2];
+    bit due_far[2];
+
+    // beat classification
+    active = flow_take_sof || (flow_beat_valid && flow_in_frame);
+    line_end = active && (flow_beat_eol || (flow_in_frame && flow_index == flow_last_beat));
+    lines_base = flow_take_sof ? flow_height - 1 : flow_lines_left;
+    frame_end = line_end && lines_base == 0;
+    pad = flow_take_sof ? flow_half % 2 : flow_half_odd;
+    odd = flow_index % 2;
+    in_frame_next = flow_take_sof || (flow_in_frame && !frame_end);
+    index_next = line_end ? 0 : active ? flow_index + 1 : flow_index;
+    lines_left_next = line_end ? lines_base - 1 : lines_base;
+    last_line_next = in_frame_next && lines_left_next == 0;
+
+    // words of this beat
+    pushes[0] = int'(active && ((pad ? !odd : odd) || line_end)) + int'(active && odd && flow_index < 16);
+    pushes[1] = int'(active && (odd || line_end))
+              + int'(active && flow_in_frame && flow_index >= flow_guard_first && (odd ^ flow_half_odd));
+
+    // most words of the beats still to come
+    uncertain_near = flow_take_sof || !in_frame_next;
+    uncertain_far = uncertain_near || last_line_next;
+    index_after = index_next + 1;
+    due_near[0] = uncertain_near || (index_next % 2 == 1 && index_next < 16);
+    due_far[0] = uncertain_far || (index_after % 2 == 1 && index_after < 16);
+    due_near[1] = uncertain_near || (index_next >= flow_guard_first && ((index_next % 2 == 1) ^ flow_half_odd));
+    due_far[1] = uncertain_far || (index_after >= flow_guard_first && ((index_after % 2 == 1) ^ flow_half_odd));
+
+    // buffers and credits
+    ready_next = 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      bit send;
+      int bound;
+      send = flow_count[side] > 0 && flow_credits[side] > 0;
+      flow_count[side] += pushes[side] - int'(send);
+      flow_credits[side] += int'(flow_sent[side][FLOW_CREDIT_RETURN - 2]) - int'(send);
+      for (int k = FLOW_CREDIT_RETURN - 1; k > 0; k--) flow_sent[side][k] = flow_sent[side][k - 1];
+      flow_sent[side][0] = send;
+      bound = flow_ready ? 2 + int'(due_near[side]) + int'(due_far[side]) : 1 + int'(due_near[side]);
+      if (flow_count[side] + bound > FLOW_BUFFER_WORDS) ready_next = 1'b0;
+    end
+
+    // registers
+    if (flow_take_sof) begin
+      flow_last_beat = flow_half - 1;
+      flow_guard_first = flow_half - 16;
+      flow_half_odd = flow_half % 2;
+    end
+    flow_in_frame = in_frame_next;
+    flow_index = index_next;
+    flow_lines_left = lines_left_next;
+    flow_take_sof = 1'b0;
+    flow_ready = ready_next;
+    if (line_end) flow_lines_ended++;
+  endfunction
+
+  always @(posedge clk) begin : input_flow
+    bit accepted;
+    bit input_busy;
+    accepted = vin_valid && vin_ready;
+    if (!rst_n || test_mode) begin
+      flow_active = 1'b0;
+    end else if (flow_active) begin
+      flow_cycles_checked++;
+      if (vin_ready !== flow_ready)
+        fail($sformatf("vin_ready %b in the first lines of a frame on an idle block, the write-buffer rule gives %b",
+                       vin_ready, flow_ready));
+      if (flow_last) begin
+        flow_active = 1'b0;
+        flow_frames_checked++;
+      end else begin
+        flow_step();
+        flow_beat_valid = accepted;
+        flow_beat_sof = vin_sof;
+        flow_beat_eol = vin_eol;
+        flow_last = flow_lines_ended == 2;
+      end
+    end else if (accepted && vin_sof && programmed.enable && flow_idle_cycles >= FLOW_IDLE_CYCLES &&
+                 settings_writes_open == 0 && programmed.src_height >= 4) begin
+      flow_start(int'(programmed.src_width) / 2, int'(programmed.src_height));
+      if (verbose) $display("%t vin_ready predicted from this vin_sof beat, half width %0d", $realtime, flow_half);
+    end
+    // The handle test stands alone, since a null test inside a longer condition was found to
+    // read as false in this simulator.
+    input_busy = input_frame != null;
+    if (!rst_n || vout_valid || output_queue.size() != 0 || input_busy) flow_idle_cycles = 0;
+    else flow_idle_cycles++;
+  end
+
   // SWAP BOOKKEEPING
   // An arm names its frame only when it completes before the first beat of the current frame's
   // last output line, or while no frame has been accepted. Otherwise the next frame may take
@@ -1133,6 +1293,11 @@ module pawpaw_scl_tb;
     $display("run %s seed %0d: %0d beats checked, %0d pixels compared, %0d lines not compared, %0d frames, %0d APB accesses, %0d input beats (%0d dropped)",
              test_name, seed, beats_checked, pixels_compared, lines_skipped, frames_completed, apb_checked,
              beats_accepted, beats_dropped);
+    $display("vin_ready predicted in %0d cycles of %0d frames' first lines", flow_cycles_checked, flow_frames_checked);
+    if (flow_frames_checked == 0) begin
+      error_count++;
+      $display("BENCH ERROR: no frame's first lines had vin_ready predicted");
+    end
     if (beats_checked < min_beats || pixels_compared < min_pixels) begin
       error_count++;
       $display("BENCH ERROR: at least %0d beats and %0d pixels must be checked", min_beats, min_pixels);
