@@ -144,3 +144,12 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
      - 264,387
+   * - 08_top_mutants
+     - pawpaw_scl
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -19,8 +19,8 @@ Stepping A is not signed off. Both levels have been taken twice through
 placement, clock tree, routing, fill and GDS, the second time on the frozen RTL,
 and `signoff run` has run in full at both levels on that pass
 (`runs/07_second_pass.rst`). The pipe gives `SIGNOFF OPEN`: 27 checks pass and
-electrical is open. The top gives `SIGNOFF FAIL`: 26 checks pass, mutants is
-open, DRC fails only on markers inside the kit's SRAM layout (a `tool:` row,
+electrical is open. The top gave `SIGNOFF FAIL`: 26 checks passed, mutants was
+open (it now passes with a better bench, `runs/08_top_mutants.rst`), DRC fails only on markers inside the kit's SRAM layout (a `tool:` row,
 with the project's grid check standing in), and LVS and levels failed because
 the configuration did not yet name the pipe's sign-off report. With it named, a
 `--only lvs,levels` run passes LVS and leaves levels open on the pipe's row.
@@ -46,7 +46,7 @@ each row.
 | Outline | about 1.3:1 | 2421.12 x 1897.56 um (1.276 to 1), pipe 1180 x 1640 um | `make top-check` |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | `make check-layout-pipe`, `make check-layout-top` |
 | Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/07 |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18; top 25 of 30 (open) | runs/07 |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | runs/08 |
 | Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins), top 0.16% | runs/07 |
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
@@ -76,8 +76,9 @@ Open (each in `signoff/pending` or below):
 - Top LVS and levels in the full run: the pipe's sign-off report is now named
   in `signoff/pawpaw_scl.toml`, and a `--only lvs,levels` run passes LVS; a
   full run with it has not been made. Levels stays open until the pipe passes.
-- Top mutants: 25 of 30 against 26. No rule of the specification was found that
-  a port check could hold the five survivors to (runs/07).
+- Top mutants pass at 27 of 30 (runs/08), with three survivors listed there:
+  one proved equivalent by `make check-seam-go`, and two that no port check
+  holds yet.
 - The clock-path slew script is not written: the SDCs set no clock-path
   transition limit, and sign-off's own clock slew check stands (pipe 93 ps, top
   39 ps at typ against 150).
@@ -96,7 +97,8 @@ at both levels, the pipe's flow through placement with its floorplan check and e
 sign-off, the pipe's clock tree and views, the top's placement on those views with
 its floorplan check and early sign-off, the latency and four-state checks, the spare
 rules on both placed databases with the rules' own failure on a database without a
-cluster, and the layout and grid checks' failures on bad layouts.
+cluster, the layout and grid checks' failures on bad layouts, and the proof on the
+seam sequencer's `go` with its failure on a broken copy.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, and runs `signoff run` at both levels and the project's own
