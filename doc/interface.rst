@@ -218,8 +218,9 @@ pipe, the words in the buffer after this cycle plus the most words that the
 beats still able to transfer may add come to at most four. Those beats are the
 next beat while ``vin_ready`` is low, and the next two while it is high. A beat
 is counted at one word, plus one for a guard word when its index is one that
-carries a guard word for that pipe. Across a frame boundary, at a frame's first
-beat and in a frame's last source line a beat is counted at two words.
+carries a guard word for that pipe. Between frames and in the cycle that takes
+a frame's first beat, both beats are counted at two words, and in a frame's last
+source line the second one is.
 
 A beat's words enter the buffer in the cycle after the beat transfers. In the
 first two source lines of a frame that finds the block idle (no frame in either
