@@ -78,7 +78,8 @@ Results
 
 Every bench run passes on the RTL. The twelve runs take 4.2 s of simulation
 together against the 40 s budget, and the workload still gives 236.1 Mpixel/s
-within lines and 212.4 at frame level. The last mutants run took 454 s at two
+within lines and 212.4 at frame level. With the pending row removed, the run on
+commit c9540e2 gives ``PASS mutants`` (27 of 30, 19 of 20) in 476 s at two
 cores. The pipe's run on the same bench (``signoff run signoff/scl_pipe.toml
 --only lock,design,bench,mutants``) passes with 27 of 30 and 18 of 20, as before.
 Coverage was not run again.
@@ -108,3 +109,10 @@ Still open
 
 The flow rule is checked only in a frame's first two lines on an idle block.
 Later in a frame ``vin_ready`` is still held only to the overflow bound.
+
+While the flow check was brought up, a test of ``input_frame != null`` inside a
+longer condition of the new ``always`` block read as false although the same
+test alone read as true, so the bench now takes the test alone. A small test
+case did not show the fault. The bench's other handle tests were not reviewed
+for it, and ``wait_video_idle`` was seen to end with no frame open in eight of
+the runs.
