@@ -22,7 +22,7 @@ include flow/handoff.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-xor-broken
+  spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken
 
 ci: $(CI_TARGETS)
 

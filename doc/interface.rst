@@ -184,6 +184,51 @@ transferred beat.
   once its line stores are full, holds ``vin_ready`` low. No beat is lost or
   repeated.
 
+Input flow control
+~~~~~~~~~~~~~~~~~~
+
+The block stores a source line as 60-bit words of two pixels in each pipe, and
+each pipe takes its words through a four-word write buffer. Beat *i* of a line
+(the first beat is 0, Wh is the half width) carries these words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Beats that carry it
+   * - left main
+     - odd *i* when Wh is even, even *i* when Wh is odd, and the line's last
+       beat
+   * - left guard
+     - odd *i* below 16
+   * - right main
+     - odd *i* and the line's last beat
+   * - right guard
+     - *i* from Wh − 16 with *i* + Wh odd, except a frame's first beat
+
+A buffer sends one word a cycle to its pipe while it holds a word and a credit.
+Each pipe has four credits. A sent word's credit can be used again six cycles
+after the cycle in which the word was sent, when the pipe writes the word as
+soon as it arrives.
+
+``vin_ready`` is a register. In each cycle the block sets it for the next cycle
+high exactly when the pending rule below does not hold it low and, for each
+pipe, the words in the buffer after this cycle plus the most words that the
+beats still able to transfer may add come to at most four. Those beats are the
+next beat while ``vin_ready`` is low, and the next two while it is high. A beat
+is counted at one word, plus one for a guard word when its index is one that
+carries a guard word for that pipe. Between frames and in the cycle that takes
+a frame's first beat, both beats are counted at two words, and in a frame's last
+source line the second one is.
+
+A beat's words enter the buffer in the cycle after the beat transfers. In the
+first two source lines of a frame that finds the block idle (no frame in either
+side and every earlier word written), no store is read and the pipes write
+every word as it arrives. ``vin_ready`` then follows this rule in every cycle.
+Later, reads take store cycles, writes wait behind the reads, and the credits
+come back later.
+
 Frames and lines
 ----------------
 
@@ -524,8 +569,12 @@ order.
   side performed before the reset may complete normally. A coefficient write in
   flight may or may not reach the stores. Apart from that, no access both takes
   effect and returns an error.
-* After ``rst_n`` rises, ``vin_ready`` rises within 4 ``clk`` cycles, and beats
-  are dropped silently until software sets ENABLE.
+* After ``rst_n`` rises, ``vin_ready`` is low at the first two rising ``clk``
+  edges and goes high at the third, so the first beat can transfer at the
+  fourth. The edges are counted from the first one after the release. When
+  ``rst_n`` rises within the recovery and removal window of a ``clk`` edge, that
+  edge may or may not count, and ``vin_ready`` then goes high one edge earlier
+  or later than this. Beats are dropped silently until software sets ENABLE.
 * After ``rst_n`` rises, the ``clk`` domain leaves reset through its
   synchronizer and the APB side learns that it runs through another, which
   takes up to about 3 ``clk`` plus 3 ``pclk`` periods. Until then an APB access
@@ -573,7 +622,8 @@ Test ports
 ``scan_en`` and ``test_mode`` are low in functional operation. In the ``shift``
 mode both clocks run at 40 ns. ``test_mode`` high bypasses both reset
 synchronizers and disables the SRAMs, and ``scan_en`` high shifts the chains and
-opens all clock gates. No chain mixes clocks.
+opens all clock gates. No chain mixes clocks. With ``test_mode`` high,
+``vin_ready`` goes high at the first rising ``clk`` edge after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

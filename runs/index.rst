@@ -153,3 +153,12 @@ router's total; DRC is the detailed router's count.
      - n/a
      - n/a
      - n/a
+   * - 10_top_mutants
+     - pawpaw_scl
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
