@@ -17,6 +17,7 @@ include tests/scan.mk
 include scripts/flat_timing.mk
 include scripts/layout.mk
 include flow/spares.mk
+include flow/eco_b.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
@@ -53,7 +54,7 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
   check-scan-pipe check-scan-top check-layout-pipe check-layout-top check-grid-top pipe-spares-check \
-  top-spares-check check-fourstate check-latency
+  top-spares-check check-fourstate check-latency stepping-b check-eco-broken
 
 signoff:
 	@passed=0; failed=""; \

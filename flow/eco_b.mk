@@ -1,0 +1,133 @@
+ECO_PATCHES ?= $(sort $(wildcard eco/*.json))
+PIPE_B_BUILD ?= build/scl_pipe_b
+TOP_B_BUILD ?= build/pawpaw_scl_b
+ECO_THREADS ?= 4
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_SCRIPTS := flow/eco_b.tcl flow/eco_patch.tcl flow/spares.tcl flow/scl_pipe/parasitics.tcl
+PIPE_B_VIEWS = $(PIPE_B_BUILD)/views
+ECO_PROBES := tests/cases/eco/pipe_probe.json tests/cases/eco/top_probe.json
+
+.PHONY: pipe-b pipe-b-views top-b stepping-b eco-probe check-eco-broken eco-inputs-changed
+
+pipe-b: $(PIPE_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.gds
+pipe-b-views: $(PIPE_B_VIEWS)/scl_pipe.lef $(foreach corner,slow typ fast,$(PIPE_B_VIEWS)/scl_pipe_$(corner).lib)
+top-b: $(TOP_B_BUILD)/6_final.odb $(TOP_B_BUILD)/6_final.gds
+stepping-b: pipe-b pipe-b-views top-b
+
+# INPUTS BY CONTENT
+# Each stage's stamp holds the checksums of stepping A's final database and of the patches, and is
+# written again only when they change, so that a database rebuilt to the same content, or a patch
+# file with a new date, leaves stepping B as it is. The stamp's rule runs on every call.
+eco-inputs-changed:
+
+define eco_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out eco-inputs-changed,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(PIPE_B_BUILD)/inputs.md5: $(PIPE_BUILD)/6_final.odb $(ECO_PATCHES) eco-inputs-changed
+	$(eco_stamp)
+
+$(TOP_B_BUILD)/inputs.md5: $(TOP_BUILD)/6_final.odb $(ECO_PATCHES) eco-inputs-changed
+	$(eco_stamp)
+
+# PIPE
+# A failed stage keeps its database as 6_final_failed.odb, so that make does not take it as done.
+$(PIPE_B_BUILD)/6_final.odb: $(PIPE_B_BUILD)/inputs.md5 $(ECO_SCRIPTS) flow/scl_pipe/open.tcl $(PIPE_SDC)
+	@test -n "$(ECO_PATCHES)" || { echo "stepping B: no patch in eco/"; exit 1; }
+	@mkdir -p $(PIPE_B_BUILD)/logs
+	ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(PIPE_B_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
+	  QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) -log $(PIPE_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(FAIL|\[ERROR)' $(PIPE_B_BUILD)/logs/eco_b.log; [ ! -f $@ ] || mv $@ $(PIPE_B_BUILD)/6_final_failed.odb; exit 1; }
+	@grep -E '^(stepping|free spares|eco route|changed paths|whole level|pass|FAIL)' $(PIPE_B_BUILD)/logs/eco_b.log
+
+$(PIPE_B_BUILD)/6_final.gds: $(PIPE_B_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PIPE_PLATFORM)/sg13g2.lyt \
+	  --output $(PIPE_B_BUILD)/klayout.lyt --reference-dir $(PIPE_B_BUILD) --map-files $(PIPE_PLATFORM)/sg13g2.map \
+	  --lef-files $(PIPE_PLATFORM)/lef/sg13g2_tech.lef $(PIPE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach sram,$(PIPE_SRAMS),$(PIPE_SRAM_DIR)/lef/$(sram).lef)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=scl_pipe -rd in_def=$(PIPE_B_BUILD)/6_final.def \
+	  -rd in_files="$(PIPE_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(PIPE_SRAMS),$(PIPE_SRAM_DIR)/gds/$(sram).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PIPE_B_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PIPE_B_BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(PIPE_B_BUILD)/logs/6_gds.log; exit 1)
+
+# PIPE VIEWS
+# Written by stepping A's view script from stepping B's database, a session for each view.
+$(PIPE_B_VIEWS)/scl_pipe.lef: $(PIPE_B_BUILD)/6_final.odb flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl
+	PIPE_BUILD=$(PIPE_B_BUILD) PIPE_VIEW_DB=6_final.odb PIPE_VIEW=abstract \
+	  $(ECO_OPENROAD) -log $(PIPE_B_BUILD)/logs/9_views_abstract.log flow/scl_pipe/views.tcl
+
+$(PIPE_B_VIEWS)/scl_pipe_%.lib: $(PIPE_B_BUILD)/6_final.odb flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl \
+  flow/scl_pipe/parasitics.tcl $(PIPE_SDC)
+	PIPE_BUILD=$(PIPE_B_BUILD) PIPE_VIEW_DB=6_final.odb PIPE_VIEW=$* \
+	  $(ECO_OPENROAD) -log $(PIPE_B_BUILD)/logs/9_views_$*.log flow/scl_pipe/views.tcl
+
+# TOP
+# The top's database keeps stepping A's abstract of the pipe; the stage stops if stepping B's differs.
+$(TOP_B_BUILD)/6_final.odb: $(TOP_B_BUILD)/inputs.md5 $(ECO_SCRIPTS) $(TOP_FLOW)/open.tcl $(TOP_FLOW)/checks.tcl \
+  $(TOP_SDC) $(PIPE_B_VIEWS)/scl_pipe.lef $(PIPE_B_VIEWS)/scl_pipe_slow.lib $(PIPE_B_VIEWS)/scl_pipe_fast.lib
+	@test -n "$(ECO_PATCHES)" || { echo "stepping B: no patch in eco/"; exit 1; }
+	@mkdir -p $(TOP_B_BUILD)/logs
+	ECO_LEVEL=pawpaw_scl ECO_START=$(TOP_BUILD) ECO_BUILD=$(TOP_B_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
+	  ECO_START_VIEWS=$(TOP_MACRO_VIEWS) PLATFORM_DIR=$(TOP_PLATFORM) PIPE_VIEWS=$(PIPE_B_VIEWS) TOP_SDC=$(TOP_SDC) \
+	  NUM_CORES=$(ECO_THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(ECO_OPENROAD) -log $(TOP_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(FAIL|\[ERROR)' $(TOP_B_BUILD)/logs/eco_b.log; [ ! -f $@ ] || mv $@ $(TOP_B_BUILD)/6_final_failed.odb; exit 1; }
+	@grep -E '^(stepping|free spares|eco route|changed paths|whole level|pass|FAIL)' $(TOP_B_BUILD)/logs/eco_b.log
+
+$(TOP_B_BUILD)/6_final.gds: $(TOP_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_B_BUILD)/klayout.lyt --reference-dir $(TOP_B_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map \
+	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(PIPE_B_VIEWS)/scl_pipe.lef
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=pawpaw_scl -rd in_def=$(TOP_B_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(PIPE_B_BUILD)/6_final.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_B_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_B_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_B_BUILD)/logs/6_gds.log; exit 1; }
+
+# PROBE PATCHES
+# The stage's own test patches, one a level, through both levels into folders of their own.
+eco-probe:
+	$(MAKE) --no-print-directory stepping-b ECO_PATCHES="$(ECO_PROBES)" \
+	  PIPE_B_BUILD=build/scl_pipe_probe TOP_B_BUILD=build/pawpaw_scl_probe
+
+# CHECKS ON BAD PATCHES
+# Each bad patch must stop the stage before routing with its own check's failure, and a moved
+# cell must fail the instance comparison. The probe patch passes the same checks.
+ECO_BROKEN_DIR ?= build/eco_broken
+ECO_BROKEN_CASES := \
+  too_many_gates:'FAIL at most 30 gates a change' \
+  flop_scan:'FAIL spare flops keep clock and scan nets' \
+  tie_reconnect:'FAIL tied inputs stay tied' \
+  two_drivers:'FAIL one driver a changed net'
+
+check-eco-broken: $(PIPE_BUILD)/6_final.odb
+	@mkdir -p $(ECO_BROKEN_DIR)
+	@{ printf '{"level": "scl_pipe", "cells": [\n'; \
+	  for i in $$(seq 0 30); do \
+	    printf '  {"name": "chain_%d", "kind": "inv", "pins": {"A": "%s", "Y": "new:chain_%d"}}' $$i \
+	      "$$([ $$i -eq 0 ] && echo 'h_phase[0]' || echo new:chain_$$((i - 1)))" $$i; \
+	    [ $$i -lt 30 ] && printf ',\n' || printf '\n'; \
+	  done; printf ']}\n'; } > $(ECO_BROKEN_DIR)/too_many_gates.json
+	@failed=0; \
+	for entry in $(ECO_BROKEN_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  patch=tests/cases/eco/$$name.json; [ -f $$patch ] || patch=$(ECO_BROKEN_DIR)/$$name.json; \
+	  ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(ECO_BROKEN_DIR)/$$name ECO_PATCHES=$$patch ECO_CHECKS_ONLY=1 \
+	    $(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_BROKEN_DIR)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$expected" $(ECO_BROKEN_DIR)/$$name.log; then \
+	    echo "check-eco-broken: $$name exited $$status without '$$expected'"; failed=1; \
+	  else echo "check-eco-broken: $$name failed as it must: $$(grep -m1 "^$$expected" $(ECO_BROKEN_DIR)/$$name.log)"; fi; \
+	done; \
+	ECO_DB=$(PIPE_BUILD)/6_final.odb $(ECO_OPENROAD) tests/cases/eco/move_instance.tcl > $(ECO_BROKEN_DIR)/move_instance.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL no instance added, removed, moved or resized' $(ECO_BROKEN_DIR)/move_instance.log; then \
+	  echo "check-eco-broken: move_instance exited $$status without the comparison's failure"; failed=1; \
+	else echo "check-eco-broken: move_instance failed as it must: $$(grep -m1 '^FAIL' $(ECO_BROKEN_DIR)/move_instance.log)"; fi; \
+	ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(ECO_BROKEN_DIR)/pipe_probe \
+	  ECO_PATCHES=tests/cases/eco/pipe_probe.json ECO_CHECKS_ONLY=1 \
+	  $(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_BROKEN_DIR)/pipe_probe.log 2>&1 \
+	  || { echo "check-eco-broken: the probe patch failed the checks"; failed=1; }; \
+	[ $$failed -eq 0 ]
