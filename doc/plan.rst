@@ -928,6 +928,72 @@ no counterpart, the product-machine check from reset applies (Analysis of
 Sequential Logic Using Finite State Machine Representation in VLSI Design,
 section V).
 
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+Each change is a gate-level patch in ``eco/``, one JSON file a change, with
+its level (``scl_pipe`` or ``pawpaw_scl``), its cells and the existing pins
+that it moves onto another net. A net is an existing net of stepping A's final
+netlist, ``new:NAME`` for a net that the patch creates, ``tielo`` or ``tiehi``
+for a tie of the spare's own cluster, or ``clock:clk`` for a flop's clock.
+
+.. list-table:: Patch cells and the spares that take them
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Kind
+     - Spare
+     - Pins
+   * - ``nand2``, ``nor2``, ``xor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``
+     - A, B and output Y (X for ``xor2``)
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - A, Y
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - A0, A1, S, X
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - A1, A2, B1, Y
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - D, RESET_B, Q, Q_N; CLK, SCD and SCE stay as placed
+
+The stage (``make pipe-b``, then ``make top-b``) reads stepping A's
+``6_final.odb`` of the level and works in this order:
+
+* Each patch cell takes the nearest free spare of its kind. A spare is free
+  while its logic inputs are tied and its outputs drive nothing but the scan
+  chain. Nearness is the sum of the distances to the nearest pin of each
+  existing net that the cell joins, to each pin that the patch moves onto one
+  of its new nets, and to the patch cells already placed that share a net with
+  it. Cells are placed most-connected first, so a change gathers in the clusters
+  around the pins that it serves. A spare flop is taken only if its clock pin
+  reaches ``clk`` through buffers alone, so never behind a clock gate.
+* The spare's inputs leave their tie nets for the patch's nets, the moved pins
+  follow, and a used flop's ``Q`` keeps its scan net, which then also carries
+  the patch's net.
+* The changed nets lose their wires and are routed again from an incremental
+  global route. The router may move other wires, while every cell, fill
+  included, stays in place. No diode can be added, so an antenna is repaired by
+  jumpers to a higher layer, in up to three rounds.
+* The stage writes the database, DEF, netlist, SPEF and GDS as stepping A's
+  final stage does, and the pipe's views are written from it by the same
+  script as stepping A's.
+
+The stage fails on any instance added, removed, moved, resized or turned
+against stepping A; on more than 30 gates in a change; on a spare flop whose
+clock, scan input, scan enable or scan output net changed, or whose clock no
+longer comes from ``clk``; on a load of a tie cell that is no longer tied,
+other than an input of a used spare; on a changed net with no driver or with
+two; on a route violation or an antenna left after the repair; and on negative
+setup or hold slack through any changed net, at the slow and fast corners with
+extracted parasitics at sign-off's capacitance. A changed net that no timed
+path crosses also fails it, since its timing would be unchecked. The spares
+that each change took are listed in ``reports/used_spares.txt`` of the
+stage's build folder.
+
 Choice of HTAPS
 ---------------
 

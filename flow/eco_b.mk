@@ -7,7 +7,7 @@ ECO_SCRIPTS := flow/eco_b.tcl flow/eco_patch.tcl flow/spares.tcl flow/scl_pipe/p
 PIPE_B_VIEWS = $(PIPE_B_BUILD)/views
 ECO_PROBES := tests/cases/eco/pipe_probe.json tests/cases/eco/top_probe.json
 
-.PHONY: pipe-b pipe-b-views top-b stepping-b eco-probe check-eco-broken eco-inputs-changed
+.PHONY: pipe-b pipe-b-views top-b stepping-b eco-probe check-eco-broken check-eco-timing-broken eco-inputs-changed
 
 pipe-b: $(PIPE_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.gds
 pipe-b-views: $(PIPE_B_VIEWS)/scl_pipe.lef $(foreach corner,slow typ fast,$(PIPE_B_VIEWS)/scl_pipe_$(corner).lib)
@@ -131,3 +131,17 @@ check-eco-broken: $(PIPE_BUILD)/6_final.odb
 	  $(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_BROKEN_DIR)/pipe_probe.log 2>&1 \
 	  || { echo "check-eco-broken: the probe patch failed the checks"; failed=1; }; \
 	[ $$failed -eq 0 ]
+
+# A patch that slows one of stepping A's tightest paths must fail the timing of the changed paths,
+# after a full route and extraction (about 8 minutes).
+check-eco-timing-broken: $(PIPE_BUILD)/6_final.odb
+	@mkdir -p $(ECO_BROKEN_DIR)
+	ECO_DB=$(PIPE_BUILD)/6_final.odb ECO_PATCH=$(ECO_BROKEN_DIR)/slow_path.json \
+	  $(ECO_OPENROAD) tests/cases/eco/slow_path.tcl > $(ECO_BROKEN_DIR)/slow_path_patch.log 2>&1
+	@ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(ECO_BROKEN_DIR)/slow_path \
+	  ECO_PATCHES=$(ECO_BROKEN_DIR)/slow_path.json QT_QPA_PLATFORM=offscreen \
+	  $(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_BROKEN_DIR)/slow_path.log 2>&1; status=$$?; \
+	  grep -E '^changed paths' $(ECO_BROKEN_DIR)/slow_path.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL changed paths met at both corners' $(ECO_BROKEN_DIR)/slow_path.log; then \
+	    echo "check-eco-timing-broken: the slow patch exited $$status without the timing failure"; exit 1; fi; \
+	  echo "check-eco-timing-broken: the slow patch failed the timing check, as it must"
