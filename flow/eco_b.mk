@@ -89,9 +89,11 @@ $(TOP_B_BUILD)/6_final.gds: $(TOP_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.g
 
 # PROBE PATCHES
 # The stage's own test patches, one a level, through both levels into folders of their own.
-eco-probe:
+# Stepping A is brought up to date first, and the inner make is told not to look at it again,
+# because make passes no -o option down.
+eco-probe: $(PIPE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory stepping-b ECO_PATCHES="$(ECO_PROBES)" \
-	  PIPE_B_BUILD=build/scl_pipe_probe TOP_B_BUILD=build/pawpaw_scl_probe
+	  PIPE_B_BUILD=build/scl_pipe_probe TOP_B_BUILD=build/pawpaw_scl_probe $(foreach database,$^,-o $(database))
 
 # CHECKS ON BAD PATCHES
 # Each bad patch must stop the stage before routing with its own check's failure, and a moved

@@ -144,3 +144,21 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
      - 264,387
+   * - 08_stepping_b, pipe
+     - scl_pipe
+     - stepping B stage
+     - +0.089 (changed paths +3.467)
+     - 0
+     - +0.003 (changed paths +0.205)
+     - n/a
+     - 0 (router)
+     - unchanged
+   * - 08_stepping_b, top
+     - pawpaw_scl
+     - stepping B stage
+     - +0.085 (changed paths +1.378)
+     - 0
+     - +0.052 (changed paths +0.036)
+     - n/a
+     - 0 (router)
+     - unchanged
