@@ -105,6 +105,14 @@ routed pipe's views, and runs `signoff run` at both levels and the project's own
 checks (flat timing, scan flush, layout, grid, spares, four-state, latency). It runs
 outside CI and prints the steps that failed.
 
+Stepping B is built by `make stepping-b` from stepping A's final databases and the
+patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, DEF,
+netlist, SPEF, GDS, the pipe's views, and `reports/used_spares.txt`). The stage is
+redone when the content of stepping A's databases or of a patch changes.
+`make eco-probe` runs the stage's own test patches, and `make check-eco-broken
+check-eco-timing-broken` shows its checks failing on bad patches. `make signoff`
+runs all three.
+
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA
 (`sta`), Yosys, Verilator, Icarus Verilog, KLayout with its Python module, Python 3
