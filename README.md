@@ -111,7 +111,7 @@ netlist, SPEF, GDS, the pipe's views, and `reports/used_spares.txt`). The stage 
 redone when the content of stepping A's databases or of a patch changes.
 `make eco-probe` runs the stage's own test patches, and `make check-eco-broken
 check-eco-timing-broken` shows its checks failing on bad patches. `make signoff`
-runs all three.
+runs stepping B and both failure checks.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA
