@@ -54,7 +54,8 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
   check-scan-pipe check-scan-top check-layout-pipe check-layout-top check-grid-top pipe-spares-check \
-  top-spares-check check-fourstate check-latency stepping-b check-eco-broken check-eco-timing-broken
+  top-spares-check check-fourstate check-latency stepping-b check-eco-broken check-eco-timing-broken \
+  check-base-xor check-base-xor-broken
 
 signoff:
 	@passed=0; failed=""; \

@@ -992,7 +992,9 @@ setup or hold slack through any changed net, at the slow and fast corners with
 extracted parasitics at sign-off's capacitance. A changed net that no timed
 path crosses also fails it, since its timing would be unchecked. The spares
 that each change took are listed in ``reports/used_spares.txt`` of the
-stage's build folder.
+stage's build folder. ``make check-base-xor`` then compares both levels' GDS
+with stepping A's on every layer that the kit's stream map does not name as
+metal or via, Activ through Cont among them, and fails on any difference.
 
 Choice of HTAPS
 ---------------

@@ -147,3 +147,28 @@ check-eco-timing-broken: $(PIPE_BUILD)/6_final.odb
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL changed paths met at both corners' $(ECO_BROKEN_DIR)/slow_path.log; then \
 	    echo "check-eco-timing-broken: the slow patch exited $$status without the timing failure"; exit 1; fi; \
 	  echo "check-eco-timing-broken: the slow patch failed the timing check, as it must"
+
+# BASE-LAYER XOR
+# Every layer that the kit's stream map does not name as metal or via must be equal in both
+# steppings' GDS, at each level.
+ECO_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+ECO_XOR = $(PYTHON_EXE) scripts/base_xor.py $(ECO_LAYER_MAP)
+
+.PHONY: check-base-xor check-base-xor-broken
+
+check-base-xor: $(PIPE_BUILD)/6_final.gds $(PIPE_B_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds $(TOP_B_BUILD)/6_final.gds
+	@mkdir -p $(PIPE_B_BUILD)/reports $(TOP_B_BUILD)/reports
+	$(ECO_XOR) $(PIPE_BUILD)/6_final.gds $(PIPE_B_BUILD)/6_final.gds > $(PIPE_B_BUILD)/reports/base_xor.rpt; \
+	  pipe=$$?; tail -1 $(PIPE_B_BUILD)/reports/base_xor.rpt; \
+	  $(ECO_XOR) $(TOP_BUILD)/6_final.gds $(TOP_B_BUILD)/6_final.gds > $(TOP_B_BUILD)/reports/base_xor.rpt; \
+	  top=$$?; tail -1 $(TOP_B_BUILD)/reports/base_xor.rpt; [ $$pipe -eq 0 ] && [ $$top -eq 0 ]
+
+# One Activ box added to stepping A's pipe GDS must fail the XOR.
+check-base-xor-broken: $(PIPE_BUILD)/6_final.gds
+	@mkdir -p $(ECO_BROKEN_DIR)
+	$(PYTHON_EXE) tests/cases/eco/add_activ.py $(PIPE_BUILD)/6_final.gds $(ECO_BROKEN_DIR)/activ_added.gds
+	@$(ECO_XOR) $(PIPE_BUILD)/6_final.gds $(ECO_BROKEN_DIR)/activ_added.gds > $(ECO_BROKEN_DIR)/base_xor.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(ECO_BROKEN_DIR)/base_xor.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL layer 1/0' $(ECO_BROKEN_DIR)/base_xor.log; then \
+	    echo "check-base-xor-broken: the XOR exited $$status without a difference on Activ"; exit 1; fi; \
+	  echo "check-base-xor-broken: the XOR failed on the added Activ box, as it must"

@@ -114,6 +114,18 @@ them whatever the patch is. Cells and fill stay where they were, so the base
 layers are not affected, but the clock wiring is not stepping A's. The
 whole-level slack above moved by 1 ps at most.
 
+Base-layer XOR
+--------------
+
+``make check-base-xor`` compares each level's GDS with stepping A's on every
+layer that the kit's stream map does not name as metal or via. Ten layers are
+present at each level (Activ, GatPoly, Cont, pSD, NWell, the die area and
+four more), and none differs, in the pipe and in the top (which holds the
+pipe's GDS). The same script reports 2,836 polygons on Metal2 and Metal3 of
+the pipe when pointed at those layers, and ``make check-base-xor-broken``
+shows it failing on stepping A's pipe GDS with one Activ box added. The pipe's
+XOR takes 18 s.
+
 Test patches and failing inputs
 -------------------------------
 
@@ -154,7 +166,6 @@ Not done or not checked
 
 - Sign-off of stepping B was not run; it needs its own configuration with the
   ``[frozen]`` table, which is not part of this stage.
-- The base-layer XOR against stepping A was not run.
 - The jumper repair for antennas has not run, since no changed net broke an
   antenna rule. That part of the stage is untested.
 - The stage ran on copies of stepping A's databases, not from a clean

@@ -110,8 +110,9 @@ patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, D
 netlist, SPEF, GDS, the pipe's views, and `reports/used_spares.txt`). The stage is
 redone when the content of stepping A's databases or of a patch changes.
 `make eco-probe` runs the stage's own test patches, and `make check-eco-broken
-check-eco-timing-broken` shows its checks failing on bad patches. `make signoff`
-runs stepping B and both failure checks.
+check-eco-timing-broken` shows its checks failing on bad patches. `make
+check-base-xor` compares both levels' base layers with stepping A's GDS. `make signoff`
+runs stepping B, the XOR and the failure checks.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA
