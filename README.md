@@ -51,7 +51,7 @@ each row.
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, 0 route violations; changed paths setup +3.467 ns (pipe), +1.378 ns (top), hold +0.205 ns and +0.036 ns; not signed off | runs/08, `make stepping-b` |
+| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, base layers equal to stepping A's, 0 route violations; changed paths setup +3.467 ns (pipe), +1.378 ns (top), hold +0.205 ns and +0.036 ns; not signed off | runs/08, `make stepping-b` |
 
 ## Closed and open
 
@@ -84,8 +84,8 @@ Open (each in `signoff/pending` or below):
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
 - Stepping B: the metal-only stage places and routes both changes
-  (`runs/08_stepping_b.rst`), but its sign-off configuration, the base-layer
-  XOR and its sign-off runs are still to come.
+  (`runs/08_stepping_b.rst`) with its base layers equal to stepping A's, but
+  its sign-off configuration and sign-off runs are still to come.
 
 ## Running
 
