@@ -119,6 +119,7 @@ if {$checks_only} {
 # ROUTING OF THE CHANGED NETS
 # Only the changed nets lose their wires. The router may still move a neighbour's wires, which
 # a metal-only change allows, while cells and fill stay as they are.
+# A level that no patch changes keeps stepping A's wires as they are.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -126,7 +127,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 set drc_report $reports/eco_b_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+file delete $drc_report
+if {[dict size $touched]} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
 
 # ANTENNAS
 # No diode may be added, so a net over its ratio is repaired by jumpers alone: the global route
