@@ -351,6 +351,42 @@ proc choose_spares {change free_name} {
     dict set chosen $name [lindex [dict get $free $kind] $best_spare]
     dict set free $kind [lreplace [dict get $free $kind] $best_spare $best_spare]
   }
+
+  # Refinement
+  # With every cell placed, each one may move to a free spare that is nearer to all of its
+  # neighbours, those placed after it included. Two rounds settle the patches seen so far.
+  for {set round 0} {$round < 2} {incr round} {
+    foreach cell $cells {
+      set name [dict get $cell name]
+      set kind [dict get $cell kind]
+      lassign [dict get $anchors $name] groups neighbours
+      foreach neighbour $neighbours {
+        lassign [dict get $chosen $neighbour] - x y
+        lappend groups [list [list $x $y]]
+      }
+      set candidates [concat [list [dict get $chosen $name]] [dict get $free $kind]]
+      set best_index 0
+      set best_cost Inf
+      set index 0
+      foreach spare $candidates {
+        lassign $spare inst x y
+        set cost 0
+        foreach group $groups {
+          set cost [expr {$cost + [nearest_distance $x $y $group]}]
+        }
+        if {$cost < $best_cost} {
+          set best_index $index
+          set best_cost $cost
+        }
+        incr index
+      }
+      if {$best_index > 0} {
+        dict set free $kind [lreplace [dict get $free $kind] [expr {$best_index - 1}] [expr {$best_index - 1}] \
+          [dict get $chosen $name]]
+        dict set chosen $name [lindex $candidates $best_index]
+      }
+    }
+  }
   return $chosen
 }
 
