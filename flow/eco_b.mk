@@ -34,12 +34,14 @@ $(TOP_B_BUILD)/inputs.md5: $(TOP_BUILD)/6_final.odb $(ECO_PATCHES) eco-inputs-ch
 
 # PIPE
 # A failed stage keeps its database as 6_final_failed.odb, so that make does not take it as done.
+# The console output is kept beside the log, since a crash shows only there.
 $(PIPE_B_BUILD)/6_final.odb: $(PIPE_B_BUILD)/inputs.md5 $(ECO_SCRIPTS) flow/scl_pipe/open.tcl $(PIPE_SDC)
 	@test -n "$(ECO_PATCHES)" || { echo "stepping B: no patch in eco/"; exit 1; }
 	@mkdir -p $(PIPE_B_BUILD)/logs
+	rm -f $@ $(PIPE_B_BUILD)/6_final_failed.odb
 	ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(PIPE_B_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
-	  QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) -log $(PIPE_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > /dev/null 2>&1 \
-	  || { grep -E '^(FAIL|\[ERROR)' $(PIPE_B_BUILD)/logs/eco_b.log; [ ! -f $@ ] || mv $@ $(PIPE_B_BUILD)/6_final_failed.odb; exit 1; }
+	  QT_QPA_PLATFORM=offscreen $(ECO_OPENROAD) -log $(PIPE_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > $(PIPE_B_BUILD)/logs/eco_b.out 2>&1 \
+	  || { grep -E '^(FAIL|\[ERROR)' $(PIPE_B_BUILD)/logs/eco_b.log; tail -3 $(PIPE_B_BUILD)/logs/eco_b.out; [ ! -f $@ ] || mv $@ $(PIPE_B_BUILD)/6_final_failed.odb; exit 1; }
 	@grep -E '^(stepping|free spares|eco route|changed paths|whole level|pass|FAIL)' $(PIPE_B_BUILD)/logs/eco_b.log
 
 $(PIPE_B_BUILD)/6_final.gds: $(PIPE_B_BUILD)/6_final.odb
@@ -70,11 +72,12 @@ $(TOP_B_BUILD)/6_final.odb: $(TOP_B_BUILD)/inputs.md5 $(ECO_SCRIPTS) $(TOP_FLOW)
   $(TOP_SDC) $(PIPE_B_VIEWS)/scl_pipe.lef $(PIPE_B_VIEWS)/scl_pipe_slow.lib $(PIPE_B_VIEWS)/scl_pipe_fast.lib
 	@test -n "$(ECO_PATCHES)" || { echo "stepping B: no patch in eco/"; exit 1; }
 	@mkdir -p $(TOP_B_BUILD)/logs
+	rm -f $@ $(TOP_B_BUILD)/6_final_failed.odb
 	ECO_LEVEL=pawpaw_scl ECO_START=$(TOP_BUILD) ECO_BUILD=$(TOP_B_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
 	  ECO_START_VIEWS=$(TOP_MACRO_VIEWS) PLATFORM_DIR=$(TOP_PLATFORM) PIPE_VIEWS=$(PIPE_B_VIEWS) TOP_SDC=$(TOP_SDC) \
 	  NUM_CORES=$(ECO_THREADS) QT_QPA_PLATFORM=offscreen \
-	  $(ECO_OPENROAD) -log $(TOP_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > /dev/null 2>&1 \
-	  || { grep -E '^(FAIL|\[ERROR)' $(TOP_B_BUILD)/logs/eco_b.log; [ ! -f $@ ] || mv $@ $(TOP_B_BUILD)/6_final_failed.odb; exit 1; }
+	  $(ECO_OPENROAD) -log $(TOP_B_BUILD)/logs/eco_b.log flow/eco_b.tcl > $(TOP_B_BUILD)/logs/eco_b.out 2>&1 \
+	  || { grep -E '^(FAIL|\[ERROR)' $(TOP_B_BUILD)/logs/eco_b.log; tail -3 $(TOP_B_BUILD)/logs/eco_b.out; [ ! -f $@ ] || mv $@ $(TOP_B_BUILD)/6_final_failed.odb; exit 1; }
 	@grep -E '^(stepping|free spares|eco route|changed paths|whole level|pass|FAIL)' $(TOP_B_BUILD)/logs/eco_b.log
 
 $(TOP_B_BUILD)/6_final.gds: $(TOP_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.gds

@@ -22,13 +22,11 @@ if {$level eq "scl_pipe"} {
   set ::env(TOP_BUILD) $start_dir
   source flow/pawpaw_scl/open.tcl
   set platform_dir $platform
+  set abstracts {}
   foreach view [list $::env(ECO_START_VIEWS)/scl_pipe.lef $pipe_views/scl_pipe.lef] {
     if {![file readable $view]} {
       utl::error FLW 121 "no abstract $view"
     }
-  }
-  set abstracts {}
-  foreach view [list $::env(ECO_START_VIEWS)/scl_pipe.lef $pipe_views/scl_pipe.lef] {
     set file [open $view]
     lappend abstracts [read $file]
     close $file
@@ -118,8 +116,8 @@ if {$checks_only} {
 
 # ROUTING OF THE CHANGED NETS
 # Only the changed nets lose their wires. The router may still move a neighbour's wires, which
-# a metal-only change allows, while cells and fill stay as they are.
-# A level that no patch changes keeps stepping A's wires as they are.
+# a metal-only change allows, while cells and fill stay as they are. A level that no patch
+# changes is not routed at all.
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
