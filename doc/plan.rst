@@ -968,8 +968,9 @@ The stage (``make pipe-b``, then ``make top-b``) reads stepping A's
   chain. Nearness is the sum of the distances to the nearest pin of each
   existing net that the cell joins, to each pin that the patch moves onto one
   of its new nets, and to the patch cells already placed that share a net with
-  it. Cells are placed most-connected first, so a change gathers in the clusters
-  around the pins that it serves. A spare flop is taken only if its clock pin
+  it. Cells are placed most-connected first, and two more rounds move a cell
+  where a free spare lies nearer to all of its neighbours, so a change gathers
+  in the clusters around the pins that it serves. A spare flop is taken only if its clock pin
   reaches ``clk`` through buffers alone, so never behind a clock gate.
 * The spare's inputs leave their tie nets for the patch's nets, the moved pins
   follow, and a used flop's ``Q`` keeps its scan net, which then also carries

@@ -11,7 +11,9 @@ was not rebuilt. Every run used 4 threads.
 Patches and spares
 ------------------
 
-Each cell took the free spare of its kind nearest to the pins that it joins.
+Each cell took the free spare of its kind nearest to the pins that it joins,
+and two rounds then moved a cell where a spare nearer to all its neighbours was
+free.
 The spares that each change used are listed in ``reports/used_spares.txt`` of
 ``build/scl_pipe_b`` and ``build/pawpaw_scl_b``.
 
@@ -27,16 +29,16 @@ The spares that each change used are listed in ``reports/used_spares.txt`` of
    * - phase rounding
      - ``scl_pipe``
      - 14 MUX2, 5 XOR2
-     - spare_x000, spare_x001, spare_c026, spare_c027, spare_c028, spare_c034,
-       spare_c035, spare_c036
+     - spare_x000 (10 cells), spare_x001, spare_c026, spare_c027, spare_c035,
+       spare_c036
      - 77
-     - 38 (19)
+     - 37 (19)
    * - underrun flag
      - ``pawpaw_scl``
      - 7 NOR2, 5 NAND2, 3 inverters, AOI21, MUX2, scan flop
-     - spare_x001, spare_c003, spare_c004, spare_c005, spare_c039
+     - spare_c003 (9 cells), spare_c004, spare_c005, spare_x000, spare_c048
      - 54
-     - 46 (18)
+     - 44 (18)
 
 The flag's flop is ``spare_c003_flop_0``. Its ``Q`` stays in the scan chain,
 its ``Q_N`` carries the flag, and ``RESET_B`` moved from the cluster's tie-high
@@ -61,23 +63,23 @@ Results
      - 0, none needed
      - 0, none needed
    * - changed paths, setup at slow and fast
-     - +3.467 ns, +6.326 ns
-     - +1.378 ns, +5.840 ns
+     - +3.517 ns, +6.340 ns
+     - +1.463 ns, +5.864 ns
    * - changed paths, hold at fast and slow (functional)
-     - +0.205 ns, +0.617 ns
-     - +0.191 ns, +0.558 ns
+     - +0.192 ns, +0.571 ns
+     - +0.192 ns, +0.559 ns
    * - changed paths, hold at fast and slow (test controls free)
-     - +0.205 ns, +0.617 ns
-     - +0.036 ns, +0.217 ns
+     - +0.192 ns, +0.571 ns
+     - +0.037 ns, +0.218 ns
    * - whole level, setup (slow) and hold (fast)
      - +0.089 ns, +0.003 ns (stepping A +0.090, +0.003)
-     - +0.085 ns, +0.052 ns (stepping A +0.085, +0.052)
+     - +0.085 ns, +0.051 ns (stepping A +0.085, +0.052)
    * - stage time
-     - 424 s
-     - 246 s
+     - 439 s
+     - 232 s
 
 The whole of ``make stepping-b`` (pipe stage and GDS, four view sessions, top
-stage and GDS) took 12 min 46 s. The slack is read from the stage's own
+stage and GDS) took 12 min 57 s. The slack is read from the stage's own
 extraction, read at sign-off's capacitance (x1.12 slow, x0.88 fast).
 
 The tightest changed path in the pipe runs from the accumulator's phase bits
@@ -88,7 +90,7 @@ of the address selection. In stepping B the rounded phase sets the worst, at
 +3.467 ns, and hold at those pins moved from +0.198 to +0.209 ns at the fast
 corner (read in a separate timing session on both databases). The plan had
 estimated about 2 ns for the patch's delay.
-The tightest hold in the top (+0.036 ns) is the removal check at the flag
+The tightest hold in the top (+0.037 ns) is the removal check at the flag
 flop's ``RESET_B`` with the test controls free, where ``test_mode`` bypasses
 the reset synchronizer.
 
@@ -103,7 +105,7 @@ A scratch comparison of the ``NETS`` sections of both DEFs (not part of the
 flow) found the wiring changed on every changed net and on some nets that the
 patches do not touch:
 
-- in the pipe, 19 nets, among them one clock leaf (``clknet_leaf_238_clk_regs``);
+- in the pipe, 14 nets, among them one clock leaf (``clknet_leaf_238_clk_regs``);
 - in the top, 21 nets, among them the roots of both clock trees
   (``clknet_0_clk``, ``clknet_0_clk_regs``, ``clknet_0_pclk`` and its two
   split nets), four ``delaynet_*_clk`` nets and the register file's gated
@@ -170,6 +172,7 @@ Not done or not checked
   antenna rule. That part of the stage is untested.
 - The stage ran on copies of stepping A's databases, not from a clean
   checkout, and ``make signoff`` has not run with it.
-- The spare choice is greedy, cell by cell. The underrun flag spreads over five
-  clusters about 440 um apart along the south band, following the register
-  file's own registers; its setup margin is still 1.378 ns.
+- The spare choice is greedy, cell by cell, with two rounds of refinement. The
+  underrun flag spreads over five clusters between x = 175 um and x = 580 um
+  along the south band, following the register file's own registers; its setup
+  margin is still 1.463 ns.

@@ -147,18 +147,18 @@ router's total; DRC is the detailed router's count.
    * - 08_stepping_b, pipe
      - scl_pipe
      - stepping B stage
-     - +0.089 (changed paths +3.467)
+     - +0.089 (changed paths +3.517)
      - 0
-     - +0.003 (changed paths +0.205)
+     - +0.003 (changed paths +0.192)
      - n/a
      - 0 (router)
      - unchanged
    * - 08_stepping_b, top
      - pawpaw_scl
      - stepping B stage
-     - +0.085 (changed paths +1.378)
+     - +0.085 (changed paths +1.463)
      - 0
-     - +0.052 (changed paths +0.036)
+     - +0.051 (changed paths +0.037)
      - n/a
      - 0 (router)
      - unchanged

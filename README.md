@@ -51,7 +51,7 @@ each row.
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, base layers equal to stepping A's, 0 route violations; changed paths setup +3.467 ns (pipe), +1.378 ns (top), hold +0.205 ns and +0.036 ns; not signed off | runs/08, `make stepping-b` |
+| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, base layers equal to stepping A's, 0 route violations; changed paths setup +3.517 ns (pipe), +1.463 ns (top), hold +0.192 ns and +0.037 ns; not signed off | runs/08, `make stepping-b` |
 
 ## Closed and open
 
