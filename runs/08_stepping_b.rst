@@ -87,7 +87,7 @@ through the rounding logic to the coefficient store's ``A_ADDR[3]``. In
 stepping A the path from the phase bit to ``A_ADDR[5]`` had +6.621 ns, and the
 worst setup at the six phase address pins was +3.800 ns, from the other inputs
 of the address selection. In stepping B the rounded phase sets the worst, at
-+3.467 ns, and hold at those pins moved from +0.198 to +0.209 ns at the fast
++3.517 ns, and hold at those pins moved from +0.198 to +0.206 ns at the fast
 corner (read in a separate timing session on both databases). The plan had
 estimated about 2 ns for the patch's delay.
 The tightest hold in the top (+0.037 ns) is the removal check at the flag
@@ -136,8 +136,8 @@ phase bits into a spare flop, and a phase bit through two inverters and a MUX2
 held by ``tielo``) and ``tests/cases/eco/top_probe.json`` (the same in the
 register file, with the flop's reset on ``clk_rst_n``). Both passed every
 check: the pipe with 10 nets changed, changed-path setup +5.865 ns and hold
-+0.176 ns, in 393 s; the top with 10 nets, +3.364 ns and +0.055 ns (at the
-flop's reset with the test controls free), in 181 s.
++0.176 ns, in 390 s; the top with 11 nets, +3.363 ns and +0.055 ns (at the
+flop's reset with the test controls free), in 190 s.
 
 ``make check-eco-broken`` stops the stage before routing on each bad patch
 and expects its own check's failure:
