@@ -6,7 +6,7 @@ the pipe, underrun flag in the top), ``make eco-probe`` with the stage's own
 test patches, and ``make check-eco-broken check-eco-timing-broken``. The
 starting databases are stepping A's of the second pass (``runs/07``), copied
 into the build folder and held there with make's ``-o`` option, so stepping A
-was not rebuilt. Every run used 4 threads.
+was not rebuilt. Every run used 4 threads, with the flow of commit 7fcceff.
 
 Patches and spares
 ------------------
@@ -172,6 +172,15 @@ Not done or not checked
   antenna rule. That part of the stage is untested.
 - The stage ran on copies of stepping A's databases, not from a clean
   checkout, and ``make signoff`` has not run with it.
+- One run of the pipe stage ended 11 s in, during the instance comparison
+  before routing, with no message in its log; its console output had been
+  discarded. The same inputs then ran through twice. The cause is not known,
+  and the recipe now keeps the console output in ``logs/eco_b.out``.
+- The phase rounding patch moves pins of cells that synthesis and repair
+  named (``u_coef/_39_``, ``u_coef/_60_`` and the hold cells
+  ``u_coef/hold7376`` to ``hold7390``). A rebuilt stepping A database may name
+  them otherwise, and the stage then stops on the first name that it cannot
+  find.
 - The spare choice is greedy, cell by cell, with two rounds of refinement. The
   underrun flag spreads over five clusters between x = 175 um and x = 580 um
   along the south band, following the register file's own registers; its setup
