@@ -169,7 +169,10 @@ Not done or not checked
 - Sign-off of stepping B was not run; it needs its own configuration with the
   ``[frozen]`` table, which is not part of this stage.
 - The jumper repair for antennas has not run, since no changed net broke an
-  antenna rule. That part of the stage is untested.
+  antenna rule. A scratch session ran ``repair_antennas -jumper_only`` on
+  stepping B's pipe after an incremental global route and found nothing to
+  repair, so the command runs in that state, but no repair by it has been
+  seen.
 - The stage ran on copies of stepping A's databases, not from a clean
   checkout, and ``make signoff`` has not run with it.
 - One run of the pipe stage ended 11 s in, during the instance comparison
