@@ -19,6 +19,7 @@ include scripts/layout.mk
 include flow/spares.mk
 include scripts/xor.mk
 include flow/handoff.mk
+include flow/eco_b.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
@@ -57,7 +58,8 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
   check-scan-pipe check-scan-top check-layout-pipe check-layout-top pipe-spares-check \
-  top-spares-check check-fourstate check-latency handoff
+  top-spares-check check-fourstate check-latency stepping-b check-eco-broken check-eco-timing-broken \
+  check-xor-pipe check-xor-top handoff
 
 signoff:
 	@passed=0; failed=""; \

@@ -25,3 +25,27 @@ printed::
 
 The decks took 28 minutes instead of 139. The ``tool:`` row is removed, and with
 it the project's grid check that stood in for it.
+
+Pipe capacitance: the coefficient store's outputs
+-------------------------------------------------
+
+The second pass left three outputs of the coefficient store over the kit's
+64 fF at the slow corner (``A_DOUT[1]`` 67.8 fF, ``[17]`` 66.4 fF, ``[24]``
+65.3 fF). The store sits at the west end of the core, from x = 50 to 467 um,
+with its pins along its lower edge at y = 425 um. Its 32 outputs feed the
+horizontal filter's coefficient registers (``u_hfilt/coef_stage[2]``) and the
+vertical accumulator's multiplier inputs, placed between x = 369 and 533 um
+and y = 258 and 526 um, so the pins at the store's west end are 300 um or more
+from their loads. Repair at global route had cut the long nets with buffers
+that it placed beside the loads (``coef_data[1]`` drove one buffer at x = 390
+um from its pin at x = 72 um), and the wire up to that buffer was the store's
+load: 57.3 fF of wire in the extracted SPEF, 64.2 fF at maximum RC before pin
+capacitance. The line stores' outputs, with their capture registers in front
+of the pins, read at most 5.6 fF.
+
+We now give each of the coefficient store's 32 outputs an ``sg13g2_buf_4`` in
+the row below its own pin at placement, found by query from the pin's place,
+with ``dont_touch`` so that later repairs keep it. Placement and global route
+repair capacitance with a 20% margin, against sign-off's 1.12 times the
+extracted capacitance. The read path from the store had 1.42 ns of slack, so
+the buffer costs no timing.

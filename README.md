@@ -51,7 +51,7 @@ each row.
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes | not started | |
+| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, base layers equal to stepping A's, 0 route violations; changed paths setup +3.517 ns (pipe), +1.463 ns (top), hold +0.192 ns and +0.037 ns; not signed off | runs/08, `make stepping-b` |
 
 ## Closed and open
 
@@ -84,7 +84,9 @@ Open (each in `signoff/pending` or below):
   39 ps at typ against 150).
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
-- Stepping B.
+- Stepping B: the metal-only stage places and routes both changes
+  (`runs/11_stepping_b.rst`) with its base layers equal to stepping A's, but
+  its sign-off configuration and sign-off runs are still to come.
 
 ## Running
 
@@ -104,6 +106,15 @@ seam sequencer's `go` with its failure on a broken copy.
 routed pipe's views, and runs `signoff run` at both levels and the project's own
 checks (flat timing, scan flush, layout, grid, spares, four-state, latency). It runs
 outside CI and prints the steps that failed.
+
+Stepping B is built by `make stepping-b` from stepping A's final databases and the
+patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, DEF,
+netlist, SPEF, GDS, the pipe's views, and `reports/used_spares.txt`). The stage is
+redone when the content of stepping A's databases or of a patch changes.
+`make eco-probe` runs the stage's own test patches, and `make check-eco-broken
+check-eco-timing-broken` shows its checks failing on bad patches. `make
+check-xor-pipe check-xor-top` compares both levels' base layers with stepping A's GDS.
+`make signoff` runs stepping B, the XOR and the failure checks.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA
