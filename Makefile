@@ -17,6 +17,7 @@ include tests/scan.mk
 include scripts/flat_timing.mk
 include scripts/layout.mk
 include flow/spares.mk
+include flow/stepb.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
