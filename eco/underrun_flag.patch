@@ -33,3 +33,205 @@
        COEF_HIGH: read_value = coef_high_read;
        default:   read_value = 32'd0;
      endcase
+--- a/tb/pawpaw_scl_stepb.svh
++++ b/tb/pawpaw_scl_stepb.svh
+@@ -4,6 +4,7 @@
+   task automatic run_then(string name);
+     case (name)
+       "rounding": test_rounding();
++      "underrun": test_underrun();
+       default:    fail($sformatf("unknown test %s", name));
+     endcase
+   endtask
+@@ -69,3 +70,123 @@
+     expect_errors("rounding");
+   endtask
+ 
++  // UNDERRUN FLAG
++  task automatic expect_underrun(bit expected, string where);
++    logic [31:0] data;
++    reg_read(ADDR_ERROR, data);
++    if (data[8] !== expected) fail($sformatf("%s: ERROR[8] reads %b, expected %b", where, data[8], expected));
++  endtask
++
++  task automatic expect_starving(bit expected, string where);
++    logic [31:0] status;
++    reg_read(ADDR_STATUS, status);
++    if (status[8] !== expected) fail($sformatf("%s: STATUS[8] reads %b, expected %b", where, status[8], expected));
++  endtask
++
++  // The source stops after four rows of a frame and the pipes wait for the fifth.
++  task automatic stop_input_in_frame(settings_t s);
++    int base;
++    base = frames_accepted;
++    send_frame(s, IMAGE_RANDOM);
++    wait_accepted(base + 1);
++    while (input_frame != null && input_row < 4) @(posedge clk);
++    source_paused = 1'b1;
++    wait_clk(3000);
++  endtask
++
++  task automatic test_underrun();
++    settings_t s;
++    settings_t halving;
++    logic [31:0] data;
++    logic [31:0] status;
++    int base;
++    int polls;
++
++    // between frames no pipe waits for rows, so a clear leaves 0
++    wait_video_idle();
++    reg_write(ADDR_ERROR, 32'h0000_01FF);
++    expect_underrun(1'b0, "cleared between frames");
++
++    // full-rate input in a 2:1 vertical downscale never sets it
++    halving = make_settings(128, 32, 128, 16);
++    s = make_settings(64, 8, 64, 16);
++    prepare_coefficients(COEF_SMOOTH, {halving, s});
++    program_settings(halving);
++    min_beats += output_beats({halving, halving, halving});
++    min_pixels += 2 * output_beats({halving, halving, halving});
++    for (int i = 0; i < 3; i++) send_frame(halving, IMAGE_RAMP);
++    polls = 0;
++    while (source_queue.size() > 100) begin
++      expect_underrun(1'b0, "full-rate 2:1 vertical downscale");
++      polls++;
++    end
++    if (polls < 20) fail($sformatf("bench: only %0d ERROR polls during the full-rate downscale", polls));
++    wait_video_idle();
++    reg_write(ADDR_ERROR, 32'h0000_0100);
++
++    // a stopped input sets it, and it stays set after the input resumes
++    program_settings(s);
++    min_beats += 2 * output_beats({s});
++    min_pixels += 4 * output_beats({s});
++    stop_input_in_frame(s);
++    expect_starving(1'b1, "input stopped in mid-frame");
++    expect_underrun(1'b1, "input stopped in mid-frame");
++
++    // a clear in a cycle that also sets it leaves it set, and so does a write of the other bits
++    reg_write(ADDR_ERROR, 32'h0000_0100);
++    expect_starving(1'b1, "after the clear, input still stopped");
++    expect_underrun(1'b1, "clear while starving");
++    reg_write(ADDR_ERROR, 32'h0000_00FF);
++    expect_underrun(1'b1, "write of bits 7 to 0 while starving");
++    source_paused = 1'b0;
++    wait_video_idle();
++    expect_starving(1'b0, "after the starved frame");
++    expect_underrun(1'b1, "after the starved frame");
++    reg_write(ADDR_ERROR, 32'h0000_0000);
++    expect_underrun(1'b1, "after a write of 0");
++    reg_write(ADDR_ERROR, 32'h0000_0100);
++    expect_underrun(1'b0, "read after the clear");
++
++    // Reads around the set: no read that completes before the input first stops shows it, and a
++    // read that starts after STATUS[8] has read 1 shows it. Once read as 1 it stays 1.
++    for (int trial = 0; trial < 4; trial++) begin
++      bit seen;
++      bit starving;
++      reg_write(ADDR_ERROR, 32'h0000_0100);
++      expect_underrun(1'b0, "cleared before a trial");
++      base = frames_accepted;
++      send_frame(s, IMAGE_RANDOM);
++      wait_accepted(base + 1);
++      while (input_frame != null && input_row < 4 + trial) @(posedge clk);
++      wait_clk(random_range(0, 40));
++      source_paused = 1'b1;
++      seen = 1'b0;
++      starving = 1'b0;
++      for (int poll = 0; poll < 200 && !(seen && starving); poll++) begin
++        reg_read(ADDR_ERROR, data);
++        if (data[8] && last_idle_cycle < underrun_cleared)
++          fail("ERROR[8] read 1 with no stopped input since the clear");
++        if (seen && !data[8]) fail("ERROR[8] read 0 after it read 1");
++        if (starving && !data[8]) fail("ERROR[8] read 0 in a read that started after STATUS[8] read 1");
++        seen = seen | data[8];
++        reg_read(ADDR_STATUS, status);
++        starving = starving | status[8];
++      end
++      if (!(seen && starving)) fail($sformatf("bench schedule: trial %0d never saw the flag set", trial));
++      source_paused = 1'b0;
++      wait_video_idle();
++    end
++
++    // presetn alone keeps it, rst_n clears it
++    stop_input_in_frame(s);
++    source_paused = 1'b0;
++    wait_video_idle();
++    assert_resets(1'b0, 1'b1);
++    first_access_after_reset();
++    expect_underrun(1'b1, "after presetn alone");
++    assert_resets(1'b1, 1'b0);
++    first_access_after_reset();
++    expect_underrun(1'b0, "after rst_n");
++    expect_errors("underrun");
++  endtask
++
+--- a/tb/pawpaw_scl_tb.sv
++++ b/tb/pawpaw_scl_tb.sv
+@@ -263,6 +263,19 @@
+   int      coefficient_write_open = -1;    // phase, vertical ones from 64
+   logic [7:0] expected_error = '0;
+ 
++  // ERROR[8] can read 1 only after a cycle with vin_ready high and vin_valid low, later than the
++  // start of the last write that cleared it or the last rst_n.
++  longint last_idle_cycle = -1;
++  longint underrun_cleared = 0;
++  longint write_start_cycle = 0;
++
++  always @(posedge clk) if (vin_ready && !vin_valid) last_idle_cycle <= clk_cycle;
++
++  function automatic logic [31:0] register_mask(logic [11:0] address);
++    if (address == ADDR_ERROR && last_idle_cycle >= underrun_cleared) return 32'hFFFF_FEFF;
++    return '1;
++  endfunction
++
+   coefficient_set coef_sets[2];
+   int      active_model = 0;
+   int      swap_target = -1;    // output frame that takes the armed swap
+@@ -324,7 +337,10 @@
+       ADDR_V_STEP:    programmed.v_step = data[19:0];
+       ADDR_H_START:   programmed.h_start = data[15:0];
+       ADDR_V_START:   programmed.v_start = data[15:0];
+-      ADDR_ERROR:     expected_error = expected_error & ~data[7:0];
++      ADDR_ERROR: begin
++        expected_error = expected_error & ~data[7:0];
++        if (data[8]) underrun_cleared = write_start_cycle - 8;
++      end
+       default: begin
+         if (is_coefficient(address) && swap_target >= 0) begin
+           forget_phase(address);
+@@ -358,6 +374,7 @@
+     bit error;
+     if (is_settings_register(address)) settings_writes_open++;
+     if (is_coefficient(address)) coefficient_write_open = int'(address[8:2]);
++    write_start_cycle = clk_cycle;
+     apb_access(1'b1, address, data, unused, error);
+     if (is_settings_register(address)) settings_writes_open--;
+     coefficient_write_open = -1;
+@@ -380,7 +397,7 @@
+   endtask
+ 
+   task automatic reg_check(logic [11:0] address);
+-    reg_expect(address, register_model(address));
++    reg_expect(address, register_model(address), register_mask(address));
+   endtask
+ 
+   // VIDEO SOURCE
+@@ -799,6 +816,7 @@
+     line_compare = 1'b0;
+     programmed = reset_settings();
+     expected_error = '0;
++    underrun_cleared = clk_cycle;
+     if (coefficient_write_open >= 0) begin
+       for (int set = 0; set < 2; set++) begin
+         if (coefficient_write_open < 64) coef_sets[set].hknown[coefficient_write_open] = 1'b0;
+@@ -1113,7 +1131,7 @@
+   task automatic expect_errors(string where);
+     logic [31:0] data;
+     reg_read(ADDR_ERROR, data);
+-    if (data !== {24'd0, expected_error})
++    if ((data & register_mask(ADDR_ERROR)) !== {24'd0, expected_error})
+       fail($sformatf("%s: ERROR reads 0x%02h, expected 0x%02h", where, data, expected_error));
+   endtask
+ 

@@ -7,20 +7,45 @@ STEPB_TOP_MODULES := pawpaw_scl scl_vin scl_split scl_seam scl_join scl_vout scl
 STEPA_PIPE_NETLIST ?= build/scl_pipe/6_final.v
 STEPA_TOP_NETLIST ?= build/pawpaw_scl/6_final.v
 
-.PHONY: stepb-source stepb-synth-pipe stepb-synth-top stepb-bench stepb-mutants eco-check eco-check-broken
+.PHONY: stepb-source stepb-synth-pipe stepb-synth-top eco-check eco-check-broken
 
 # PATCHED COPY
-# The committed stepping A sources are copied and each change's patch is applied in order.
-# git apply refuses a patch whose context does not match exactly, and then leaves no file changed.
+# The committed stepping A sources are copied and each change's patch is applied in order. git apply
+# refuses a patch whose context does not match exactly. Files whose content did not change keep
+# their dates, so that synthesis is redone only after a change.
 stepb-source:
-	rm -rf $(STEPB_SOURCE)
-	mkdir -p $(STEPB_SOURCE)
-	cp -r rtl tb model $(STEPB_SOURCE)/
-	rm -rf $(STEPB_SOURCE)/model/__pycache__
+	rm -rf $(STEPB_BUILD)/patching
+	mkdir -p $(STEPB_BUILD)/patching $(STEPB_SOURCE)
+	cp -r rtl tb model $(STEPB_BUILD)/patching/
+	rm -rf $(STEPB_BUILD)/patching/model/__pycache__
 	for patch in $(STEPB_PATCHES); do \
-	  (cd $(STEPB_SOURCE) && git apply $(CURDIR)/$$patch) || { echo "stepb-source: $$patch does not apply"; exit 1; }; \
+	  (cd $(STEPB_BUILD)/patching && git apply $(CURDIR)/$$patch) || { echo "stepb-source: $$patch does not apply"; exit 1; }; \
 	done
+	rsync -r --checksum --delete --exclude __pycache__ $(STEPB_BUILD)/patching/ $(STEPB_SOURCE)/
 	@echo "stepb-source: $(STEPB_SOURCE) holds stepping A with $(STEPB_PATCHES)"
+
+# SYNTHESIS OF THE PATCHED COPY
+# The same ORFS synthesis as stepping A's, on the patched sources. The top reads the pipe as the
+# macro of stepping A's views, whose ports stepping B keeps.
+STEPB_PIPE_BUILD := $(STEPB_BUILD)/scl_pipe
+STEPB_TOP_BUILD := $(STEPB_BUILD)/pawpaw_scl
+STEPB_THREADS ?= 2
+
+stepb-synth-pipe: stepb-source
+	$(MAKE) --no-print-directory $(STEPB_PIPE_BUILD)/1_synth.odb PIPE_BUILD=$(STEPB_PIPE_BUILD) PIPE_THREADS=$(STEPB_THREADS) \
+	  PIPE_VERILOG="$(foreach module,$(STEPB_PIPE_MODULES),$(STEPB_RTL)/$(module).v)"
+
+stepb-synth-top: stepb-source $(STEPB_TOP_BUILD)/1_synth.v
+
+$(STEPB_TOP_BUILD)/1_synth.v: $(foreach module,$(STEPB_TOP_MODULES),$(STEPB_RTL)/$(module).v) $(TOP_SDC) $(TOP_FLOW)/config.mk \
+  $(TOP_FLOW)/synth_keep.tcl $(TOP_MACRO_FILES)
+	@mkdir -p $(STEPB_TOP_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(STEPB_TOP_BUILD))/orfs \
+	  PIPE_VIEWS=$(abspath $(TOP_MACRO_VIEWS)) NUM_CORES=$(STEPB_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  VERILOG_FILES="$(foreach module,$(STEPB_TOP_MODULES),$(abspath $(STEPB_RTL))/$(module).v)" synth \
+	  > $(STEPB_TOP_BUILD)/synth.log 2>&1 || { tail -20 $(STEPB_TOP_BUILD)/synth.log; exit 1; }
+	cp $(abspath $(STEPB_TOP_BUILD))/orfs/results/ihp-sg13g2/pawpaw_scl/base/1_2_yosys.v $@
+	cp $(abspath $(STEPB_TOP_BUILD))/orfs/reports/ihp-sg13g2/pawpaw_scl/base/synth_stat.txt $(STEPB_TOP_BUILD)/reports/1_synth_stat.txt
 
 # GATE-LEVEL CHANGES
 # Each eco/*.json is turned into cells and proved equal, between registers, to its change of the RTL.
