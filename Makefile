@@ -21,7 +21,7 @@ include flow/stepb.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-grid-broken
+  spares-placed check-layout-broken check-grid-broken bench-stepb flag-rules flag-rules-broken
 
 ci: $(CI_TARGETS)
 

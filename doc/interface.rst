@@ -589,3 +589,101 @@ opens all clock gates. No chain mixes clocks.
      - top, ``clk``
    * - ``scan_in[10]``, ``scan_out[10]``
      - top, ``pclk``
+
+Stepping B
+----------
+
+Stepping B is a metal-only change of stepping A and carries two changes, phase
+rounding in each pipe and an underrun flag in the registers. Everything not
+named here is as specified above for stepping A.
+
+Phase rounding
+~~~~~~~~~~~~~~
+
+The horizontal coefficients are taken from the phase nearest to the position,
+not from the phase below it. With P(x) as in Output pixel values, the truncated
+phase is p = P[15:10] and the bit below it is r = P[9]::
+
+   hphase = p + r    if p < 63
+   hphase = 63       if p = 63
+
+A position at or above the last phase's midpoint therefore holds at phase 63
+and does not wrap to phase 0. The window is not moved, because n = P >> 16 is
+unchanged. The vertical phase is still truncated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - P[15:10]
+     - P[9]
+     - hphase
+     - Example positions (P[15:0])
+   * - p, 0 to 63
+     - 0
+     - p
+     - 0x0000 and 0x01FF give 0, 0xFDFF gives 63
+   * - p, 0 to 62
+     - 1
+     - p + 1
+     - 0x0200 gives 1, 0xFA00 and 0xFBFF give 63
+   * - 63
+     - 1
+     - 63
+     - 0xFE00 and 0xFFFF give 63
+
+Each pipe rounds its own position. The right pipe starts at P(Dh) moved to its
+own columns, which keeps the fraction bits, so both pipes use the same phase at
+each output column. The seam check, the beats and the marks do not change.
+
+Underrun flag
+~~~~~~~~~~~~~
+
+ERROR[8] becomes a sticky underrun flag. It records that a pipe was starved
+(STATUS[8] was 1) at some time since the flag was last cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 8 62
+
+   * - Register
+     - Bit
+     - Access
+     - Reset
+     - Function
+   * - ERROR (0x024)
+     - 8
+     - W1C
+     - 0
+     - underrun flag. Set in the ``clk`` cycle after each cycle in which the
+       starvation term of STATUS[8] is 1. Cleared by a write to ERROR with
+       bit 8 at 1. A write with bit 8 at 0 leaves it.
+
+The flag is reset by ``rst_n`` alone, as the other registers are. ``presetn``
+does not change it. Bits 7:0 of ERROR behave as in stepping A.
+
+A read returns the flag as it is in the cycle in which the register file
+performs the read. In practice a read of ERROR that starts after a read of
+STATUS has returned STATUS[8] at 1 returns ERROR[8] at 1, unless a clear came
+between them. Full-rate input, with ``vin_valid`` high in each cycle of a frame,
+never sets the flag, in a 2:1 vertical downscale as well, because STATUS[8]
+needs ``vin_valid`` low.
+
+.. list-table:: Where requests meet on ERROR[8]
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - set and clear in the same cycle
+     - The set wins and the flag stays 1, as for the other ERROR bits. While
+       the pipes stay starved, a clear therefore leaves the flag at 1.
+   * - read in the cycle of a set
+     - The read returns the value before the set (0). The next read returns 1.
+   * - read and clear
+     - They cannot meet, because the register file performs one access at a
+       time. A read whose access starts after the clearing write has
+       completed returns 0, unless the pipes were starved after the clear.
+   * - ``rst_n`` and a set
+     - The reset wins. The flag is 0 while ``rst_n`` is asserted and until a
+       later starvation sets it.

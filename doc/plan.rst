@@ -904,12 +904,22 @@ wins over a clear in the same cycle. Stepping A prepares it.
   ``clk``. Spare flops have their reset input tied inactive in stepping A, and
   the patch joins it to the synchronized ``rst_n``.
 
-The patch in the top is 5 gates and the flop.
+We first planned 5 gates and the flop, taking the ERROR write strobe and the ERROR
+read selection from stepping A's decoder. Those are nets that synthesis names and
+a rebuilt database may rename, so the patch reads only register outputs, the
+synchronized reset ``clk_rst_n`` and the data input of the read-data bit 8
+register. It decodes the ERROR address from the captured address register
+itself, which takes 17 gates and the flop.
 
 ::
 
-   flag_next = INV(AOI21(flag, NAND2(error_write, write_data_8), starvation))
-   read_8    = INV(AOI21(error_selected, flag, read_8_of_stepping_a))
+   select    = capture_pending & (address == 9)          (10 NAND2 and NOR2)
+   hold      = AOI21(select, INV(NAND2(write, wdata_8)), flag_n)
+   flag_next = INV(NOR2(hold, starvation))
+   read_8    = MUX2(read_8_of_stepping_a, INV(flag_n), select)
+
+The flag's Q output stays on its scan chain, and the patch reads its Q_N output
+(``flag_n``).
 
 Spare cells and proof
 ~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ STEPB_TOP_MODULES := pawpaw_scl scl_vin scl_split scl_seam scl_join scl_vout scl
 STEPA_PIPE_NETLIST ?= build/scl_pipe/6_final.v
 STEPA_TOP_NETLIST ?= build/pawpaw_scl/6_final.v
 
-.PHONY: stepb-source stepb-synth-pipe stepb-synth-top eco-check eco-check-broken
+.PHONY: stepb-source stepb-synth-pipe stepb-synth-top eco-check eco-check-broken bench-stepb mutants-stepb flag-rules flag-rules-broken
 
 # PATCHED COPY
 # The committed stepping A sources are copied and each change's patch is applied in order. git apply
@@ -30,6 +30,7 @@ stepb-source:
 STEPB_PIPE_BUILD := $(STEPB_BUILD)/scl_pipe
 STEPB_TOP_BUILD := $(STEPB_BUILD)/pawpaw_scl
 STEPB_THREADS ?= 2
+STEPB_SIGNOFF = signoff run -j $(STEPB_THREADS)
 
 stepb-synth-pipe: stepb-source
 	$(MAKE) --no-print-directory $(STEPB_PIPE_BUILD)/1_synth.odb PIPE_BUILD=$(STEPB_PIPE_BUILD) PIPE_THREADS=$(STEPB_THREADS) \
@@ -72,3 +73,33 @@ eco-check-broken: stepb-source
 	    echo "eco-check-broken: $$name was not refused by the proof"; exit 1; fi; \
 	done; \
 	echo "eco-check-broken: both broken patches failed the proof, as they must"
+
+# BENCH AND MODEL OF STEPPING B
+# Every stepping A run on the patched copy, with the rounding and underrun tests after seam and
+# registers, at both levels, and the patched model's tests.
+bench-stepb: stepb-source
+	cd $(STEPB_SOURCE) && python3 -m pytest -q -p no:cacheprovider model
+	$(STEPB_SIGNOFF) signoff/scl_pipe_b.toml --only lock,design,bench --out build/signoff_ci_pipe_b
+	$(STEPB_SIGNOFF) signoff/pawpaw_scl_b.toml --only lock,design,bench --out build/signoff_ci_top_b
+
+mutants-stepb: stepb-source
+	$(STEPB_SIGNOFF) signoff/scl_pipe_b.toml --only lock,design,bench,mutants --out build/signoff_mutants_pipe_b
+	$(STEPB_SIGNOFF) signoff/pawpaw_scl_b.toml --only lock,design,bench,mutants --out build/signoff_mutants_top_b
+
+# RULES OF THE UNDERRUN FLAG
+# The cycle rules of ERROR[8] (set over clear, read before set, reset) are proved on the patched
+# RTL. A copy whose clear wins over a set must fail the first rule.
+flag-rules: stepb-source
+	python3 scripts/flag_rules.py --rtl $(STEPB_RTL) --modules "$(STEPB_TOP_MODULES)" --out $(STEPB_BUILD)/flag_rules
+
+flag-rules-broken: stepb-source
+	rm -rf $(STEPB_BUILD)/flag_broken
+	mkdir -p $(STEPB_BUILD)/flag_broken
+	cp -r $(STEPB_RTL) $(STEPB_BUILD)/flag_broken/rtl
+	cd $(STEPB_BUILD)/flag_broken && git apply $(CURDIR)/tests/cases/eco/underrun_clear_wins.patch
+	@python3 scripts/flag_rules.py --rtl $(STEPB_BUILD)/flag_broken/rtl --modules "$(STEPB_TOP_MODULES)" \
+	  --out $(STEPB_BUILD)/flag_broken/proof > $(STEPB_BUILD)/flag_broken/proof.log 2>&1; status=$$?; \
+	  cat $(STEPB_BUILD)/flag_broken/proof.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL a set wins over a clear' $(STEPB_BUILD)/flag_broken/proof.log; then \
+	    echo "flag-rules-broken: the rule of set over clear did not fail"; exit 1; fi; \
+	  echo "flag-rules-broken: a clear that wins over a set fails the rule, as it must"
