@@ -89,8 +89,12 @@ pipe and the top (``make pipe-check``, ``make top-check``), which CI runs.
        and the coefficient word is delayed instead. Rounding is one netlist patch
        of the pipe (19 gates a copy, 38 in total). The underrun flag uses a spare
        flop on the free-running ``clk``.
-     - Not covered yet. The stepping B patch, its equivalence proof and the
-       slack of the coefficient-address path are not built or measured.
+     - Partly. ``make eco-check`` proves both gate-level patches equal to the
+       patched RTL between registers, and the stepping B bench runs
+       ``+then=rounding`` (every phase with the bit below it at 0 and 1, the
+       held phase 63, all 128 right start cases) and ``+then=underrun``. The
+       patches are not yet applied to the routed databases, so the slack of
+       the coefficient-address path with the patch is not measured.
    * - R6
      - With ``presetn`` alone, the held address and data cleared while the
        ``clk`` side sampled them (a write of 0 to address 0, or a metastable

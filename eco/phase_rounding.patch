@@ -1,35 +1,3 @@
---- a/.pytest_cache/.gitignore
-+++ b/.pytest_cache/.gitignore
-@@ -0,0 +1,2 @@
-+# Created by pytest automatically.
-+*
---- a/.pytest_cache/CACHEDIR.TAG
-+++ b/.pytest_cache/CACHEDIR.TAG
-@@ -0,0 +1,4 @@
-+Signature: 8a477f597d28d172789f06886806bc55
-+# This file is a cache directory tag created by pytest.
-+# For information about cache directory tags, see:
-+#	https://bford.info/cachedir/spec.html
---- a/.pytest_cache/README.md
-+++ b/.pytest_cache/README.md
-@@ -0,0 +1,8 @@
-+# pytest cache directory #
-+
-+This directory contains data from the pytest's cache plugin,
-+which provides the `--lf` and `--ff` options, as well as the `cache` fixture.
-+
-+**Do not** commit this to version control.
-+
-+See [the docs](https://docs.pytest.org/en/stable/how-to/cache.html) for more information.
---- a/.pytest_cache/v/cache/nodeids
-+++ b/.pytest_cache/v/cache/nodeids
-@@ -0,0 +1,5 @@
-+[
-+  "model/test_model.py::test_rounded_phase_is_nearest_and_holds_at_63",
-+  "model/test_model.py::test_stepping_b_changes_only_the_horizontal_phase",
-+  "model/test_model.py::test_stepping_b_split_matches_full_width_at_every_start_phase"
-+]
-\ No newline at end of file
 --- a/model/scaler.py
 +++ b/model/scaler.py
 @@ -11,6 +11,7 @@

@@ -445,6 +445,11 @@ def main():
     open(wrapper, "w").write("\n".join(lines) + "\n")
 
     # PROOF
+    # Registers are matched by name and the logic between them is compared as combinational logic
+    # (Formal Verification: Sequential Circuits, opening section). Every state is allowed, which
+    # includes all states reachable from reset, so a pass also holds for the product machine of
+    # both designs from reset (Analysis of Sequential Logic Using Finite State Machine
+    # Representation in VLSI Design, section V).
     script = os.path.join(arguments.out, "eco_proof.ys")
     with open(script, "w") as stream:
         stream.write(f"read_liberty -ignore_miss_func {liberty}\n")

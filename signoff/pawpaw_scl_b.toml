@@ -21,6 +21,8 @@ gds = "build/pawpaw_scl_b/6_final.gds"
 start = "build/pawpaw_scl/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
+# No instance is added, removed, moved or resized. The limit of 30 gates a change has no figure
+# here, and make eco-check holds each eco/*.json to it.
 [[goal]]
 figure = "cells_added"
 max = 0

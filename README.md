@@ -51,7 +51,7 @@ each row.
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes | not started | |
+| Stepping B | metal-only, two changes of at most 30 spare gates each | patches and their gate-level forms proved equal to the patched RTL: phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop; bench passes at both levels; mutants pipe 27 and 18, top 25 of 30 (open, as stepping A) and 19; physical ECO not built | runs/08, `make eco-check bench-stepb mutants-stepb` |
 
 ## Closed and open
 
@@ -83,7 +83,11 @@ Open (each in `signoff/pending` or below):
   39 ps at typ against 150).
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
-- Stepping B.
+- Stepping B: the patches, their gate-level forms (`eco/*.json`), the proof
+  against the patched RTL and the bench are done (runs/08). The physical ECO on
+  the routed databases, and with it stepping B's layout sign-off, base-layer XOR
+  and the slack of the rounded coefficient-address path, is not built. The top's
+  mutants stand at 25 of 30 as in stepping A.
 
 ## Running
 
@@ -96,7 +100,16 @@ at both levels, the pipe's flow through placement with its floorplan check and e
 sign-off, the pipe's clock tree and views, the top's placement on those views with
 its floorplan check and early sign-off, the latency and four-state checks, the spare
 rules on both placed databases with the rules' own failure on a database without a
-cluster, and the layout and grid checks' failures on bad layouts.
+cluster, the layout and grid checks' failures on bad layouts, and stepping B's
+bench at both levels on the patched copy with the rules of its underrun flag.
+
+Stepping B is built from the committed stepping A sources and the patches in
+`eco/`. `make stepb-source` writes the patched copy to `build/stepb/src`, `make
+stepb-synth-pipe stepb-synth-top` resynthesizes it, `make bench-stepb` and `make
+mutants-stepb` run its bench, and `make eco-check` proves each `eco/*.json`
+against the patched RTL. That last target reads stepping A's final netlists
+(`STEPA_PIPE_NETLIST`, `STEPA_TOP_NETLIST`, by default under `build/`) and is not
+part of CI.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, and runs `signoff run` at both levels and the project's own
