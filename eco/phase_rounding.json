@@ -23,10 +23,10 @@
  ],
  "reconnect": [
  {"pin": "u_coef/_60_/A_N", "net": "new:round_phase_0"},
- {"pin": "u_coef/hold7379/A", "net": "new:round_phase_1"},
- {"pin": "u_coef/hold7376/A", "net": "new:round_phase_2"},
- {"pin": "u_coef/hold7385/A", "net": "new:round_phase_3"},
- {"pin": "u_coef/hold7390/A", "net": "new:round_phase_4"},
+ {"pin": "u_coef/hold7398/A", "net": "new:round_phase_1"},
+ {"pin": "u_coef/hold7395/A", "net": "new:round_phase_2"},
+ {"pin": "u_coef/hold7404/A", "net": "new:round_phase_3"},
+ {"pin": "u_coef/hold7409/A", "net": "new:round_phase_4"},
  {"pin": "u_coef/_39_/A", "net": "new:round_phase_5"}
  ]
 }

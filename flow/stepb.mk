@@ -2,6 +2,7 @@ STEPB_BUILD ?= build/stepb
 STEPB_SOURCE := $(STEPB_BUILD)/src
 STEPB_PATCHES := eco/phase_rounding.patch eco/underrun_flag.patch
 STEPB_RTL = $(STEPB_SOURCE)/rtl
+STEPB_PATCH = patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet
 STEPB_PIPE_MODULES := scl_pipe scl_lstore scl_wctl scl_vacc scl_vfilt scl_hacc scl_hfilt scl_coef scl_clk_gate
 STEPB_TOP_MODULES := pawpaw_scl scl_vin scl_split scl_seam scl_join scl_vout scl_apb scl_regs scl_sync scl_rst_sync scl_clk_gate
 STEPA_PIPE_NETLIST ?= build/scl_pipe/6_final.v
@@ -10,16 +11,18 @@ STEPA_TOP_NETLIST ?= build/pawpaw_scl/6_final.v
 .PHONY: stepb-source stepb-synth-pipe stepb-synth-top eco-check eco-check-broken bench-stepb mutants-stepb flag-rules flag-rules-broken
 
 # PATCHED COPY
-# The committed stepping A sources are copied and each change's patch is applied in order. git apply
-# refuses a patch whose context does not match exactly. Files whose content did not change keep
-# their dates, so that synthesis is redone only after a change.
+# The committed stepping A sources are copied and each change's patch is applied in order, with no
+# fuzz, so that a patch whose context does not match exactly fails. GNU patch is used because git
+# apply, run inside the checkout's own build folder, would skip the files as outside its folder.
+# Files whose content did not change keep their dates, so that synthesis is redone only after a
+# change.
 stepb-source:
 	rm -rf $(STEPB_BUILD)/patching
 	mkdir -p $(STEPB_BUILD)/patching $(STEPB_SOURCE)
 	cp -r rtl tb model $(STEPB_BUILD)/patching/
 	rm -rf $(STEPB_BUILD)/patching/model/__pycache__
 	for patch in $(STEPB_PATCHES); do \
-	  (cd $(STEPB_BUILD)/patching && git apply $(CURDIR)/$$patch) || { echo "stepb-source: $$patch does not apply"; exit 1; }; \
+	  $(STEPB_PATCH) -d $(STEPB_BUILD)/patching -i $(CURDIR)/$$patch || { echo "stepb-source: $$patch does not apply"; exit 1; }; \
 	done
 	rsync -r --checksum --delete --exclude __pycache__ $(STEPB_BUILD)/patching/ $(STEPB_SOURCE)/
 	@echo "stepb-source: $(STEPB_SOURCE) holds stepping A with $(STEPB_PATCHES)"
@@ -96,7 +99,7 @@ flag-rules-broken: stepb-source
 	rm -rf $(STEPB_BUILD)/flag_broken
 	mkdir -p $(STEPB_BUILD)/flag_broken
 	cp -r $(STEPB_RTL) $(STEPB_BUILD)/flag_broken/rtl
-	cd $(STEPB_BUILD)/flag_broken && git apply $(CURDIR)/tests/cases/eco/underrun_clear_wins.patch
+	$(STEPB_PATCH) -d $(STEPB_BUILD)/flag_broken -i $(CURDIR)/tests/cases/eco/underrun_clear_wins.patch
 	@python3 scripts/flag_rules.py --rtl $(STEPB_BUILD)/flag_broken/rtl --modules "$(STEPB_TOP_MODULES)" \
 	  --out $(STEPB_BUILD)/flag_broken/proof > $(STEPB_BUILD)/flag_broken/proof.log 2>&1; status=$$?; \
 	  cat $(STEPB_BUILD)/flag_broken/proof.log; \
