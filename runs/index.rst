@@ -144,3 +144,12 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
      - 264,387
+   * - 08_stepping_b
+     - both
+     - patches, proofs and bench (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
