@@ -665,9 +665,13 @@ does not change it. Bits 7:0 of ERROR behave as in stepping A.
 A read returns the flag as it is in the cycle in which the register file
 performs the read. In practice a read of ERROR that starts after a read of
 STATUS has returned STATUS[8] at 1 returns ERROR[8] at 1, unless a clear came
-between them. Full-rate input, with ``vin_valid`` high in each cycle of a frame,
-never sets the flag, in a 2:1 vertical downscale as well, because STATUS[8]
-needs ``vin_valid`` low.
+between them. While the input is offered in every cycle, the flag is not set,
+in a 2:1 vertical downscale as well, because STATUS[8] needs ``vin_valid`` low.
+When the source stops after a frame's last beat, the output side can still wait
+for the last rows to be written, and that sets the flag. The bench's underrun run
+sees it set once its full-rate source has stopped after the last frame. Software
+that reads the flag for field diagnosis must therefore clear it after the source
+has stopped and judge it over a span of continuous input.
 
 .. list-table:: Where requests meet on ERROR[8]
    :header-rows: 1

@@ -43,7 +43,7 @@
        default:    fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -69,3 +70,123 @@
+@@ -69,3 +70,125 @@
      expect_errors("rounding");
    endtask
  
@@ -99,6 +99,8 @@
 +    end
 +    if (polls < 20) fail($sformatf("bench: only %0d ERROR polls during the full-rate downscale", polls));
 +    wait_video_idle();
++    reg_read(ADDR_ERROR, data);
++    $display("underrun: ERROR[8] reads %b once the full-rate source has stopped after its last frame", data[8]);
 +    reg_write(ADDR_ERROR, 32'h0000_0100);
 +
 +    // a stopped input sets it, and it stays set after the input resumes

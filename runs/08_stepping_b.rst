@@ -75,6 +75,17 @@ fails (``after the starved frame: ERROR[8] reads 0, expected 1``).
 ``make bench-stepb`` took 3 min 4 s and ``make mutants-stepb`` 13 min 42 s, on
 2 cores.
 
+Finding
+-------
+
+The underrun run prints ``underrun: ERROR[8] reads 1 once the full-rate source
+has stopped after its last frame``. No beat was missing: the source had simply
+ended, and the pipes waited for the last rows while they drained from the write
+buffers with ``vin_valid`` low, which is starvation as STATUS[8] defines it. A
+source that pauses between frames can therefore set the flag without an
+underrun of the stores. The interface document says so, and the definition of
+STATUS[8] was not changed, since it is stepping A's and frozen.
+
 Unchecked
 ---------
 
