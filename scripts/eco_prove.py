@@ -266,10 +266,12 @@ def main():
         rtl_wires |= set(re.findall(r"^\s*wire\s+(?:\[[^\]]+\]\s*)?(\w+)\s*;", text, re.M))
 
     moved = {}
+    missing = False
     for entry in patch["reconnect"]:
         instance, pin = entry["pin"].rsplit("/", 1)
         if instance not in instances:
             fail(f"reconnect: no instance {instance} in the netlist")
+            missing = True
             continue
         cell, pins = instances[instance]
         if pin not in pins:
@@ -295,6 +297,17 @@ def main():
         if base in rtl_wires:
             return ("wire", base, bit, False)
         return None
+
+    # After a rebuild of stepping A the pins to move can carry other names. The loads of each
+    # register output that the patch reads, outside the register's own module and its scan
+    # chain, are listed as the likely pins.
+    if missing:
+        for net in sorted({n for c in patch["cells"] for n in c["pins"].values()}):
+            if net in drivers and is_flop(drivers[net][1]) and split_bit(net)[0] in rtl_wires:
+                module = drivers[net][0].split("/")[0]
+                pins = [load for load in loads.get(net, []) if not load.endswith("/SCD")
+                        and load.split("/")[0] != module]
+                print(f"hint: loads of {net} outside {module}: {' '.join(pins)}")
 
     inputs = {}
     for cell in patch["cells"]:
