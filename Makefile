@@ -20,10 +20,12 @@ include flow/spares.mk
 include scripts/xor.mk
 include flow/handoff.mk
 include flow/eco_b.mk
+include flow/stepb.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken
+  spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken \
+  bench-stepb flag-rules flag-rules-broken
 
 ci: $(CI_TARGETS)
 

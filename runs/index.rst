@@ -180,3 +180,12 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router)
      - unchanged
+   * - 12_stepping_b_changes
+     - both
+     - patches, proofs and bench (no layout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

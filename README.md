@@ -46,12 +46,12 @@ each row.
 | Outline | about 1.3:1 | 2421.12 x 1897.56 um (1.276 to 1), pipe 1180 x 1640 um | `make top-check` |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | `make check-layout-pipe`, `make check-layout-top` |
 | Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/07 |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | runs/08 |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | runs/10 |
 | Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins), top 0.16% | runs/07 |
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes | both changes on spares, no instance added or moved, base layers equal to stepping A's, 0 route violations; changed paths setup +3.517 ns (pipe), +1.463 ns (top), hold +0.192 ns and +0.037 ns; not signed off | runs/08, `make stepping-b` |
+| Stepping B | metal-only, two changes of at most 30 spare gates each | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; on the second pass's databases both changes on spares, no instance added or moved, 0 route violations, changed paths setup +3.517 ns (pipe) and +1.463 ns (top), hold +0.192 and +0.037 ns; not signed off | runs/11, `make eco-check stepping-b` |
 
 ## Closed and open
 
@@ -76,7 +76,7 @@ Open (each in `signoff/pending` or below):
 - Top LVS and levels in the full run: the pipe's sign-off report is now named
   in `signoff/pawpaw_scl.toml`, and a `--only lvs,levels` run passes LVS; a
   full run with it has not been made. Levels stays open until the pipe passes.
-- Top mutants pass at 27 of 30 (runs/08), with three survivors listed there:
+- Top mutants pass at 27 of 30 (runs/10), with three survivors listed there:
   one proved equivalent by `make check-seam-go`, and two that no port check
   holds yet.
 - The clock-path slew script is not written: the SDCs set no clock-path
@@ -84,9 +84,10 @@ Open (each in `signoff/pending` or below):
   39 ps at typ against 150).
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
-- Stepping B: the metal-only stage places and routes both changes
-  (`runs/11_stepping_b.rst`) with its base layers equal to stepping A's, but
-  its sign-off configuration and sign-off runs are still to come.
+- Stepping B: the patches, their gate-level forms (`eco/*.json`), the proof
+  against the patched RTL and the bench are done, and the metal-only stage
+  places and routes both changes (`runs/11_stepping_b.rst`). Its sign-off
+  configuration and sign-off runs are still to come.
 
 ## Running
 
@@ -99,8 +100,17 @@ at both levels, the pipe's flow through placement with its floorplan check and e
 sign-off, the pipe's clock tree and views, the top's placement on those views with
 its floorplan check and early sign-off, the latency and four-state checks, the spare
 rules on both placed databases with the rules' own failure on a database without a
-cluster, the layout and grid checks' failures on bad layouts, and the proof on the
-seam sequencer's `go` with its failure on a broken copy.
+cluster, the layout check's failure on bad layouts, the proof on the seam
+sequencer's `go` with its failure on a broken copy, and stepping B's
+bench at both levels on the patched copy with the rules of its underrun flag.
+
+Stepping B is built from the committed stepping A sources and the patches in
+`eco/`. `make stepb-source` writes the patched copy to `build/stepb/src`, `make
+stepb-synth-pipe stepb-synth-top` resynthesizes it, `make bench-stepb` and `make
+mutants-stepb` run its bench, and `make eco-check` proves each `eco/*.json`
+against the patched RTL. That last target reads stepping A's final netlists
+(`STEPA_PIPE_NETLIST`, `STEPA_TOP_NETLIST`, by default under `build/`) and is not
+part of CI.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, and runs `signoff run` at both levels and the project's own
