@@ -49,3 +49,41 @@ with ``dont_touch`` so that later repairs keep it. Placement and global route
 repair capacitance with a 20% margin, against sign-off's 1.12 times the
 extracted capacitance. The read path from the store had 1.42 ns of slack, so
 the buffer costs no timing.
+
+Pipe hold margin and the ECO rounds
+-----------------------------------
+
+The ECO now repairs hold with 50 ps beyond the clock's 50 ps hold
+uncertainty (it was 20 ps, and the fast corner signed off at +0.003 ns),
+since stepping B reroutes nets on this database and can add no buffer. With
+that margin the ECO's first run added 98 hold buffers, its incremental
+global route reported congestion (GRT-0115), and after the first round of
+diodes the detailed router stopped::
+
+    [INFO GRT-0015] Inserted 14 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The ECO's routes had been allowed congestion, but ``repair_antennas`` routes
+again and marks its own guides congested unless it is given
+``-allow_congestion`` as well. The ECO now passes that flag, and its global
+routes use the global-route stage's layer model.
+
+The reroute of the first round's changed nets then left the clock gate check
+from ``rst_n`` to ``u_read_gate/u_gate`` at -0.063 ns. The enable runs 1.7 mm
+round the stores from the reset tree at the south edge to the gate in the
+channel between the first two line stores, whose clock arrives 1.9 ns before
+the registers' mean. The ECO therefore runs twice, the second round from the
+first's extracted database.
+
+A sign-off run on that pipe (its report kept as
+``signoff_pipe_s4a``) gave setup +0.052 ns and hold +0.054 ns and passed every
+check but electrical, with three pins over their slew limit::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst u_vfilt/_23427_/B 2.688 ns (at most 2.507)
+
+An ``xnor2_1`` in the vertical filter drove two loads 400 um away. A
+``repair_design`` in the ECO fixed it, but also rebuffered ten nets for
+fanout on wire-load estimates (EST-0027), and one new net took a detour
+along a store's edge on Metal4 that two rounds did not route clean (8 shorts
+left). The ECO now gives each net over a slew limit on the extracted
+parasitics a ``buf_4`` beside its driver, and nothing else.

@@ -88,17 +88,34 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 # The incremental global route and the antenna repair's routing use the global-route stage's
-# layer model. Without it the router closes Metal5 over the stores, and with the hold buffers of
-# a 50 ps margin the incremental route of this stage reported congestion, whose guides the
-# detailed router then refused after the first round of diodes (DRT-0352).
+# layer model, so that Metal5 stays open over the stores.
 set_global_routing_model
 global_route -start_incremental
 
-# DRIVE LIMITS
-# Slew and capacitance are repaired on the extracted parasitics with the global-route stage's
-# margins, but with no wire-length cut. On the third pass an xnor2_1 in the vertical filter drove
-# two loads 400 um away, which sign-off read at 2.69 ns of slew against the cell's 2.51.
-repair_design -slew_margin 20 -cap_margin 20
+# SLEW LIMITS
+# Each net over a slew limit on the extracted parasitics gets a buf_4 beside its driver, which
+# then drives the net's wire in its place. On the third pass an xnor2_1 in the vertical filter
+# drove two loads 400 um away at 2.69 ns against the cell's 2.51. repair_design served worse
+# here: it also rebuffered nets for fanout, on wire-load estimates (EST-0027), and one new net
+# took a detour over a store's edge that two rounds did not route clean.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_nets [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set net [get_nets -of_objects $pin]
+  dict set slew_nets [get_full_name $net] $net
+}
+set index 0
+dict for {name net} $slew_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+  insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_buffer_$index
+  incr index
+}
+puts "$index nets over a slew limit buffered at the driver"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # FAR CLOCK PINS
@@ -174,8 +191,11 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 # a margin and may take four rounds.
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
+  # With the hold buffers of a 50 ps margin the incremental route reports some congestion, which
+  # it is allowed above. The antenna repair routes again and marks its guides congested unless
+  # told the same, and the detailed router then refuses them (DRT-0352).
   set_global_routing_model
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   unset_global_routing_model
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
