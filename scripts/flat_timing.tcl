@@ -336,6 +336,32 @@ if {$env(FLAT_NO_PARASITICS)} {
   }
 }
 
+# PORT REFERENCE
+# The top's port budgets count from the mean clock arrival at its own registers, which sign-off
+# measures on the top with the pipes as macros, and which the hand-off views give. Read flat, the
+# pipes' 24,000 registers would join that mean and move every port budget of the top (by up to
+# 0.13 ns on the third pass), so each time the SDC sources the sign-off command's port-budget
+# procedures, their register list is wrapped to leave the pipes' registers out.
+proc top_registers_only {args} {
+  if {[info commands ::clock_arrival::latencies] eq ""} return
+  if {[string match "*top_registers_only*" [info body ::clock_arrival::latencies]]} return
+  catch {rename ::clock_arrival::all_latencies {}}
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    # top_registers_only
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![regexp {^u_pipe_(left|right)/} [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 # CONSTRAINTS
 # The SDC is read after the parasitics, because its port budgets follow the mean clock arrival
 # that it measures on the propagated tree. A name that matches nothing only warns, so every
@@ -343,6 +369,10 @@ if {$env(FLAT_NO_PARASITICS)} {
 set ::clock_tree_built 1
 set log [captured {read_sdc $env(FLAT_SDC)}]
 puts -nonewline $log
+if {[info commands ::clock_arrival::latencies] ne ""
+    && ![string match "*top_registers_only*" [info body ::clock_arrival::latencies]]} {
+  fail constraints "the port budgets' mean arrival was not limited to the top's registers"
+}
 if {[llength [warnings $log]]} {
   fail constraints "$env(FLAT_SDC) did not read cleanly"
 }
