@@ -104,9 +104,15 @@ $(PIPE_BUILD)/6_final.gds: $(PIPE_BUILD)/6_final.odb
 # The abstract and each corner's timing model are written in sessions of their own, from the
 # database named by PIPE_VIEW_DB. The clock-tree database is the earliest that gives the clock pin
 # the block's real insertion delay.
-# The views are written again whenever they are to come from another database.
-PIPE_VIEW_SOURCE := $(shell mkdir -p $(PIPE_VIEWS) && (echo $(PIPE_VIEW_DB) | cmp -s - $(PIPE_VIEWS)/source \
-  || echo $(PIPE_VIEW_DB) > $(PIPE_VIEWS)/source); echo $(PIPE_VIEWS)/source)
+# The views are written again whenever they are to come from another database. A stamp names the
+# database that they come from; it is written only when views are made, so that a make run for
+# other targets with another PIPE_VIEW_DB leaves existing views alone.
+PIPE_VIEW_SOURCE := $(PIPE_VIEWS)/from_$(basename $(PIPE_VIEW_DB))
+
+$(PIPE_VIEW_SOURCE):
+	mkdir -p $(PIPE_VIEWS)
+	rm -f $(PIPE_VIEWS)/from_* $(PIPE_VIEWS)/source
+	touch $@
 
 $(PIPE_VIEWS)/scl_pipe.lef: $(PIPE_BUILD)/$(PIPE_VIEW_DB) $(PIPE_VIEW_SOURCE) flow/scl_pipe/views.tcl flow/scl_pipe/open.tcl
 	PIPE_VIEW=abstract $(PIPE_OPENROAD) -log $(PIPE_BUILD)/logs/9_views_abstract.log flow/scl_pipe/views.tcl
