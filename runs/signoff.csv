@@ -2,19 +2,19 @@ name,figure,value
 pawpaw_scl,bench_cycles,10244
 pawpaw_scl,bench_pair_mpixel_per_s,236.1
 pawpaw_scl,bench_pair_mpixel_per_s_frame,212.4
-pawpaw_scl,cell_area_um2,264387
+pawpaw_scl,cell_area_um2,266927
 pawpaw_scl,core_area_um2,4.42772e+06
 pawpaw_scl,die_area_um2,4.59422e+06
 pawpaw_scl,excepted_endpoints,990
 pawpaw_scl,exceptions,20
-pawpaw_scl,hold_slack_ns,0.051889
+pawpaw_scl,hold_slack_ns,0.019162
 pawpaw_scl,max_delays_ns,68.47
 pawpaw_scl,period_ns,8.47
-pawpaw_scl,power_mw,21.117
-pawpaw_scl,setup_slack_ns,0.085371
+pawpaw_scl,power_mw,124.318
+pawpaw_scl,setup_slack_ns,0.483355
 pawpaw_scl,synth_cells,10863
-pawpaw_scl,timed_endpoints,9974
-pawpaw_scl,wire_length_um,1.12401e+06
+pawpaw_scl,timed_endpoints,9964
+pawpaw_scl,wire_length_um,1.1377e+06
 scl_pipe,bench_cycles,10244
 scl_pipe,bench_pair_mpixel_per_s,236.1
 scl_pipe,bench_pair_mpixel_per_s_frame,212.4
