@@ -14,11 +14,11 @@
  {"name": "round_sum_2", "kind": "xor2", "pins": {"A": "h_phase[2]", "B": "new:round_carry_2", "X": "new:round_sum_2"}},
  {"name": "round_sum_3", "kind": "xor2", "pins": {"A": "h_phase[3]", "B": "new:round_carry_3", "X": "new:round_sum_3"}},
  {"name": "round_sum_4", "kind": "xor2", "pins": {"A": "h_phase[4]", "B": "new:round_carry_4", "X": "new:round_sum_4"}},
- {"name": "round_phase_0", "kind": "mux2", "pins": {"A0": "new:round_sum_0", "A1": "new:round_full", "S": "new:round_full", "X": "new:round_phase_0"}},
- {"name": "round_phase_1", "kind": "mux2", "pins": {"A0": "new:round_sum_1", "A1": "new:round_full", "S": "new:round_full", "X": "new:round_phase_1"}},
- {"name": "round_phase_2", "kind": "mux2", "pins": {"A0": "new:round_sum_2", "A1": "new:round_full", "S": "new:round_full", "X": "new:round_phase_2"}},
- {"name": "round_phase_3", "kind": "mux2", "pins": {"A0": "new:round_sum_3", "A1": "new:round_full", "S": "new:round_full", "X": "new:round_phase_3"}},
- {"name": "round_phase_4", "kind": "mux2", "pins": {"A0": "new:round_sum_4", "A1": "new:round_full", "S": "new:round_full", "X": "new:round_phase_4"}},
+ {"name": "round_phase_0", "kind": "mux2", "pins": {"A0": "new:round_sum_0", "A1": "tiehi", "S": "new:round_full", "X": "new:round_phase_0"}},
+ {"name": "round_phase_1", "kind": "mux2", "pins": {"A0": "new:round_sum_1", "A1": "tiehi", "S": "new:round_full", "X": "new:round_phase_1"}},
+ {"name": "round_phase_2", "kind": "mux2", "pins": {"A0": "new:round_sum_2", "A1": "tiehi", "S": "new:round_full", "X": "new:round_phase_2"}},
+ {"name": "round_phase_3", "kind": "mux2", "pins": {"A0": "new:round_sum_3", "A1": "tiehi", "S": "new:round_full", "X": "new:round_phase_3"}},
+ {"name": "round_phase_4", "kind": "mux2", "pins": {"A0": "new:round_sum_4", "A1": "tiehi", "S": "new:round_full", "X": "new:round_phase_4"}},
  {"name": "round_phase_5", "kind": "mux2", "pins": {"A0": "h_phase[5]", "A1": "new:round_carry_5", "S": "new:round_carry_5", "X": "new:round_phase_5"}}
  ],
  "reconnect": [

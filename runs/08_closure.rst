@@ -265,3 +265,18 @@ Run one by one with ``make``, not yet from a clean ``make signoff``:
      - pass
    * - ``handoff-a``
      - 24 files, every SDC read back to the project's figures, 370 s
+
+Record and release runs
+-----------------------
+
+``signoff run signoff/scl_pipe.toml --record`` wrote the pipe's figures to
+``runs/signoff.csv`` and printed ``SIGNOFF PASS scl_pipe: 28 passed``, and the
+following ``--release`` run printed ``SIGNOFF PASS scl_pipe: 29 passed`` (its
+note: the kit's extra rules were not run, as at a release of over 10,000
+cells). ``signoff run signoff/pawpaw_scl.toml --record`` wrote the top's
+figures and printed::
+
+    SIGNOFF PASS pawpaw_scl: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+A top ``--release`` run started before that record was written failed on
+record alone, on the same two figures as above; it was run again after it.

@@ -144,6 +144,24 @@ router's total; DRC is the detailed router's count.
      - 0
      - 0 (router), 9,216 (DRC, inside the kit's SRAMs)
      - 264,387
+   * - 08_closure, pipe third pass
+     - scl_pipe
+     - sign-off
+     - +0.021
+     - 0
+     - +0.052
+     - 0
+     - 0 (router and decks)
+     - 672,333
+   * - 08_closure, top on that pipe
+     - pawpaw_scl
+     - sign-off
+     - +0.483
+     - 0
+     - +0.019
+     - 0
+     - 0 (router and decks)
+     - 266,927
    * - 09_handoff (hand-off SDC sessions)
      - both
      - hand-off views
@@ -162,7 +180,7 @@ router's total; DRC is the detailed router's count.
      - n/a
      - n/a
      - n/a
-   * - 11_stepping_b, pipe
+   * - 11_stepping_b, pipe (second pass's databases)
      - scl_pipe
      - stepping B stage
      - +0.089 (changed paths +3.517)
@@ -171,12 +189,30 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router)
      - unchanged
-   * - 11_stepping_b, top
+   * - 11_stepping_b, top (second pass's databases)
      - pawpaw_scl
      - stepping B stage
      - +0.085 (changed paths +1.463)
      - 0
      - +0.051 (changed paths +0.037)
+     - n/a
+     - 0 (router)
+     - unchanged
+   * - 11_stepping_b, pipe (third pass)
+     - scl_pipe
+     - sign-off (fails on record only)
+     - +0.021 (changed paths +3.572)
+     - 0
+     - +0.054 (changed paths +0.193)
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 11_stepping_b, top (third pass)
+     - pawpaw_scl
+     - stepping B stage; sign-off incomplete
+     - +0.481 (changed paths +1.549)
+     - 0
+     - +0.019 (changed paths +0.020, test controls free)
      - n/a
      - 0 (router)
      - unchanged

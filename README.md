@@ -15,79 +15,62 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 
 ## Status
 
-Stepping A is not signed off. Both levels have been taken twice through
-placement, clock tree, routing, fill and GDS, the second time on the frozen RTL,
-and `signoff run` has run in full at both levels on that pass
-(`runs/07_second_pass.rst`). The pipe gives `SIGNOFF OPEN`: 27 checks pass and
-electrical is open. The top gave `SIGNOFF FAIL`: 26 checks passed, mutants was
-open (it now passes with a better bench, `runs/10_top_mutants.rst`), DRC fails only on markers inside the kit's SRAM layout (a `tool:` row,
-with the project's grid check standing in), and LVS and levels failed because
-the configuration did not yet name the pipe's sign-off report. With it named, a
-`--only lvs,levels` run passes LVS and leaves levels open on the pipe's row.
-Every failure stands in `signoff/pending` with its figure and cause.
+Stepping A: the pipe `scl_pipe` gives `SIGNOFF PASS` (29 checks) on its third
+layout pass, also with `--release`, and the top `pawpaw_scl` gives `SIGNOFF PASS`
+(30 checks) on that pipe, in its `--record` run. Both ran on the flow of commit
+9f05509 (`runs/08_closure.rst`), stage by stage, not in one clean `make
+signoff`, which has not yet run end to end, so stepping A is not yet signed off
+by the project's own bar. Stepping B is built on spares by a metal-only stage and its
+bench passes; its sign-off runs are recorded in `runs/11_stepping_b.rst`.
 
 **RTL freeze** is declared at commit c2e8c48. From there on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Figures below come from the second pass (`runs/07_second_pass.rst`, flow of
-commit 7e69d6a, sign-off figures in `runs/signoff.csv` from the runs of commits
-3669a1f and ee3e6df), the bench of commit eee531e, and the run records named in
+Figures below come from the sign-off runs of the third pass (`runs/08_closure.rst`,
+flow of commit 9f05509), the bench of commit ca9f144, and the run records named in
 each row.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.079 ns, top +0.085 ns; flat across both levels +0.167 ns | runs/07, `make check-flat-timing` |
-| Hold, slow and fast | met | pipe +0.131 ns slow, +0.003 ns fast; top +0.243 ns and +0.052 ns; flat +0.131 ns and +0.003 ns | runs/07 |
+| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | runs/08, `make check-flat-timing` |
+| Hold, slow and fast | met | pipe +0.202 ns slow, +0.052 ns fast; top +0.073 ns slow, +0.019 ns fast; flat +0.151 ns and +0.019 ns | runs/08 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | `make check-latency` |
-| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,729 placed), top 10,863 synthesized (15,830 placed) | runs/07 |
+| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,863 synthesized (15,903 placed) | runs/08 |
 | Starting utilization, whole block | 53% | 52.7% | `make top-check` |
-| Outline | about 1.3:1 | 2421.12 x 1897.56 um (1.276 to 1), pipe 1180 x 1640 um | `make top-check` |
+| Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | `make top-check`, sign-off goals |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | `make check-layout-pipe`, `make check-layout-top` |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/07 |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | runs/10 |
-| Static IR drop | 1% a level | pipe 0.10% (ideal supplies on its Metal5 pins), top 0.16% | runs/07 |
-| Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.1 mW | runs/07 |
-| Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 116.9 um) | `make pipe-spares-check top-spares-check` |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/08 |
+| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | runs/08, runs/10 |
+| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.17% | runs/08 |
+| Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.2 mW (124.3 mW with both pipes at their own runs' figures) | runs/08 |
+| Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 108.7 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes of at most 30 spare gates each | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; on the second pass's databases both changes on spares, no instance added or moved, 0 route violations, changed paths setup +3.517 ns (pipe) and +1.463 ns (top), hold +0.192 and +0.037 ns; not signed off | runs/11, `make eco-check stepping-b` |
+| Stepping B | metal-only, two changes of at most 30 spare gates each | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; on the third pass's databases 19 and 18 spares, 0 route violations, no cell added, removed, moved or resized, base layers equal to stepping A's; pipe sign-off fails only on its missing record row (setup +0.021 ns, hold +0.054 ns), top not yet run in full on a passing pipe report | runs/11, runs/12 |
 
 ## Closed and open
 
 Closed: the specification with its review table, the reference and cycle models,
 the RTL of both levels (frozen), the testbench, constraints of both levels and
-modes, synthesis, placement, clock tree, routing, fill and GDS of both levels,
-spare clusters with their report and check, the scan flush, layout, grid,
-latency, four-state and flat-timing checks (flat timing passes at every mode and
-corner), every pipe check but electrical, and every top check but those below.
+modes, every stage of both levels to GDS, the pipe's sign-off (`SIGNOFF PASS`),
+the top's sign-off (`SIGNOFF PASS`), the
+spare clusters with their placement report and check, the scan flush,
+layout, latency, four-state and flat-timing checks at every mode and corner, the
+base-layer XOR and the hand-off views with their own failing cases.
 
 Open (each in `signoff/pending` or below):
 
-- Pipe electrical: three outputs of the coefficient store drive up to 67.8 fF
-  against the kit's 64 fF once routed and read at maximum RC. Global route
-  repairs capacitance on its own estimate, which read 64.8 fF on the worst of
-  them, and the ECO repairs timing only; a scratch ECO that buffers the store
-  outputs left one antenna net, and is not in the flow.
-- Top DRC: 9,216 `metal1_pin_Offgrid` markers, every one inside the kit's SRAM
-  layout in the merged pipe GDS. The pipe's own run holds the SRAMs as black
-  boxes; the top's reads the pipe's GDS whole. The row starts with `tool:`, and
-  `make check-grid-top` stands in (no off-grid vertex outside the kit's macros).
-- Top LVS and levels in the full run: the pipe's sign-off report is now named
-  in `signoff/pawpaw_scl.toml`, and a `--only lvs,levels` run passes LVS; a
-  full run with it has not been made. Levels stays open until the pipe passes.
-- Top mutants pass at 27 of 30 (runs/10), with three survivors listed there:
-  one proved equivalent by `make check-seam-go`, and two that no port check
-  holds yet.
+- The top's hold margin at the fast corner is +0.019 ns: the final repair
+  asks for 50 ps and the reroute of its changed nets gives about 30 back.
 - The clock-path slew script is not written: the SDCs set no clock-path
-  transition limit, and sign-off's own clock slew check stands (pipe 93 ps, top
-  39 ps at typ against 150).
+  transition limit, and sign-off's own clock slew check stands (pipe 109 ps).
 - `make signoff` has run its steps one by one, never end to end from a clean
-  checkout.
-- Stepping B: the patches, their gate-level forms (`eco/*.json`), the proof
-  against the patched RTL and the bench are done, and the metal-only stage
-  places and routes both changes (`runs/11_stepping_b.rst`). Its sign-off
-  configuration and sign-off runs are still to come.
+  checkout. TOP_RELEASE_LINE
+- Stepping B is not signed off: the pipe's run fails only on its missing row in
+  `runs/signoff.csv` (a `--record` run is due), the top's full run has not yet
+  run on a passing pipe report, and `make handoff-b` has not run on its
+  databases (`runs/11_stepping_b.rst`).
 
 ## Running
 
