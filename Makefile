@@ -6,7 +6,8 @@ export FLOW_HOME PDK_ROOT
 # Stages are redone when the content of their inputs changes, not their dates.
 KEEP_TIMES := $(shell sh scripts/keep_mtimes.sh >/dev/null 2>&1; echo done)
 
-.PHONY: all ci ci-targets model bench-pipe bench-top early-top checks spares-placed signoff signoff-pipe signoff-top clean
+.PHONY: all ci ci-targets model bench-pipe bench-top early-top checks spares-placed signoff signoff-pipe signoff-top \
+  signoff-pipe-b signoff-top-b clean
 
 all: ci
 
@@ -60,7 +61,7 @@ spares-placed: $(PIPE_BUILD)/5_place.odb $(TOP_BUILD)/3_place.odb
 # summary names the steps that failed.
 SIGNOFF_STEPS := pipe-final pipe-views top-final signoff-pipe signoff-top check-flat-timing \
   check-scan-pipe check-scan-top check-layout-pipe check-layout-top pipe-spares-check \
-  top-spares-check check-fourstate check-latency stepping-b check-eco-broken check-eco-timing-broken \
+  top-spares-check check-fourstate check-latency stepping-b signoff-pipe-b signoff-top-b check-eco-broken check-eco-timing-broken \
   check-xor-pipe check-xor-top handoff
 
 signoff:
@@ -78,6 +79,13 @@ signoff-pipe: pipe-final
 
 signoff-top: top-final pipe-final
 	signoff run signoff/pawpaw_scl.toml --out build/signoff_top
+
+# Stepping B's pipe is judged first, since the top's levels, decks and power read its report.
+signoff-pipe-b: pipe-b pipe-b-views stepb-synth-pipe
+	signoff run signoff/scl_pipe_b.toml --out build/signoff_pipe_b
+
+signoff-top-b: top-b stepb-synth-top
+	signoff run signoff/pawpaw_scl_b.toml --out build/signoff_top_b
 
 clean:
 	rm -rf build/*

@@ -97,8 +97,9 @@ part of CI.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, and runs `signoff run` at both levels and the project's own
-checks (flat timing, scan flush, layout, grid, spares, four-state, latency). It runs
-outside CI and prints the steps that failed.
+checks (flat timing, scan flush, layout, spares, four-state, latency, hand-off), then
+stepping B with its sign-off runs and base-layer XOR. It runs outside CI and prints
+the steps that failed.
 
 Stepping B is built by `make stepping-b` from stepping A's final databases and the
 patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, DEF,
