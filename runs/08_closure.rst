@@ -279,4 +279,13 @@ figures and printed::
     SIGNOFF PASS pawpaw_scl: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 A top ``--release`` run started before that record was written failed on
-record alone, on the same two figures as above; it was run again after it.
+record alone, on the same two figures as above. Run again after it::
+
+    SIGNOFF PASS pawpaw_scl: 31 passed; not applicable: frozen, rebuilt, faults
+
+As at the pipe, the release left out the kit's extra DRC rules (over 10,000
+cells); the full runs above included them and passed.
+
+None of these runs came from one clean ``make signoff``: the stages were run
+one by one in the working build folder, and each sign-off run was started by
+hand on their results.

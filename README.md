@@ -16,8 +16,8 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 ## Status
 
 Stepping A: the pipe `scl_pipe` gives `SIGNOFF PASS` (29 checks) on its third
-layout pass, also with `--release`, and the top `pawpaw_scl` gives `SIGNOFF PASS`
-(30 checks) on that pipe, in its `--record` run. Both ran on the flow of commit
+layout pass, and the top `pawpaw_scl` gives `SIGNOFF PASS` (30 checks) on that
+pipe; both levels also pass `signoff run --release` (pipe 29 checks, top 31). Both ran on the flow of commit
 9f05509 (`runs/08_closure.rst`), stage by stage, not in one clean `make
 signoff`, which has not yet run end to end, so stepping A is not yet signed off
 by the project's own bar. Stepping B is built on spares by a metal-only stage and its
@@ -66,7 +66,7 @@ Open (each in `signoff/pending` or below):
 - The clock-path slew script is not written: the SDCs set no clock-path
   transition limit, and sign-off's own clock slew check stands (pipe 109 ps).
 - `make signoff` has run its steps one by one, never end to end from a clean
-  checkout. TOP_RELEASE_LINE
+  checkout.
 - Stepping B is not signed off: the pipe's run fails only on its missing row in
   `runs/signoff.csv` (a `--record` run is due), the top's full run has not yet
   run on a passing pipe report, and `make handoff-b` has not run on its
