@@ -206,6 +206,11 @@ missing row of the sign-off record for this configuration, which a run with
 ``--record`` writes. That run has not been made, so the pipe of stepping B is
 not signed off.
 
+A run with ``--record`` then wrote the pipe's row to ``runs/signoff.csv``
+and printed::
+
+    SIGNOFF PASS scl_pipe_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Sign-off of the top
 -------------------
 

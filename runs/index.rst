@@ -200,7 +200,7 @@ router's total; DRC is the detailed router's count.
      - unchanged
    * - 11_stepping_b, pipe (third pass)
      - scl_pipe
-     - sign-off (fails on record only)
+     - sign-off (PASS in its record run)
      - +0.021 (changed paths +3.572)
      - 0
      - +0.054 (changed paths +0.193)

@@ -30,3 +30,18 @@ scl_pipe,setup_slack_ns,0.021182
 scl_pipe,synth_cells,37456
 scl_pipe,timed_endpoints,12361
 scl_pipe,wire_length_um,2.96925e+06
+scl_pipe_b,bench_cycles,10244
+scl_pipe_b,bench_pair_mpixel_per_s,236.1
+scl_pipe_b,bench_pair_mpixel_per_s_frame,212.4
+scl_pipe_b,cell_area_um2,672333
+scl_pipe_b,core_area_um2,1.87618e+06
+scl_pipe_b,die_area_um2,1.9352e+06
+scl_pipe_b,excepted_endpoints,0
+scl_pipe_b,exceptions,4
+scl_pipe_b,hold_slack_ns,0.054283
+scl_pipe_b,period_ns,8.47
+scl_pipe_b,power_mw,51.8124
+scl_pipe_b,setup_slack_ns,0.020884
+scl_pipe_b,synth_cells,37502
+scl_pipe_b,timed_endpoints,12361
+scl_pipe_b,wire_length_um,2.97269e+06

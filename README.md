@@ -20,8 +20,8 @@ layout pass, and the top `pawpaw_scl` gives `SIGNOFF PASS` (30 checks) on that
 pipe; both levels also pass `signoff run --release` (pipe 29 checks, top 31). Both ran on the flow of commit
 9f05509 (`runs/08_closure.rst`), stage by stage, not in one clean `make
 signoff`, which has not yet run end to end, so stepping A is not yet signed off
-by the project's own bar. Stepping B is built on spares by a metal-only stage and its
-bench passes; its sign-off runs are recorded in `runs/11_stepping_b.rst`.
+by the project's own bar. Stepping B is built on spares by a metal-only stage; its pipe gives `SIGNOFF
+PASS` and its top is not yet signed off (`runs/11_stepping_b.rst`).
 
 **RTL freeze** is declared at commit c2e8c48. From there on an RTL change needs a
 reason from a report, a review or a failing test.
@@ -47,7 +47,7 @@ each row.
 | Power | reported | pipe 51.6 mW at the workload (clock 20.6 mW), top's own cells 21.2 mW (124.3 mW with both pipes at their own runs' figures) | runs/08 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 108.7 um) | `make pipe-spares-check top-spares-check` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | `make check-scan-pipe check-scan-top` |
-| Stepping B | metal-only, two changes of at most 30 spare gates each | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; on the third pass's databases 19 and 18 spares, 0 route violations, no cell added, removed, moved or resized, base layers equal to stepping A's; pipe sign-off fails only on its missing record row (setup +0.021 ns, hold +0.054 ns), top not yet run in full on a passing pipe report | runs/11, runs/12 |
+| Stepping B | metal-only, two changes of at most 30 spare gates each | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; on the third pass's databases 19 and 18 spares, 0 route violations, no cell added, removed, moved or resized, base layers equal to stepping A's; pipe `SIGNOFF PASS` in its `--record` run (30 checks, frozen among them; setup +0.021 ns, hold +0.054 ns), top not yet run in full on that passing pipe report | runs/11, runs/12 |
 
 ## Closed and open
 
@@ -67,10 +67,9 @@ Open (each in `signoff/pending` or below):
   transition limit, and sign-off's own clock slew check stands (pipe 109 ps).
 - `make signoff` has run its steps one by one, never end to end from a clean
   checkout.
-- Stepping B is not signed off: the pipe's run fails only on its missing row in
-  `runs/signoff.csv` (a `--record` run is due), the top's full run has not yet
-  run on a passing pipe report, and `make handoff-b` has not run on its
-  databases (`runs/11_stepping_b.rst`).
+- Stepping B is not signed off: its pipe gives `SIGNOFF PASS`, but the top's
+  full run has not yet run on that passing pipe report, and `make handoff-b`
+  has not run on its databases (`runs/11_stepping_b.rst`).
 
 ## Running
 
