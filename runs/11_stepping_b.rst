@@ -303,12 +303,10 @@ check's message:
 Not done or not checked
 -----------------------
 
-- Neither level of stepping B is signed off. The pipe fails only on its
-  missing row in ``runs/signoff.csv``, and a run with ``--record`` has not been
-  made. The top's levels check needs the pipe's report to say PASS, so it
-  cannot pass before that row exists and the pipe's run is repeated.
-- The row ``pawpaw_scl_b:mutants:all`` in ``signoff/pending`` no longer covers
-  a failure and must be removed.
+- Stepping B's top is not signed off. Its pipe passes in the ``--record`` run
+  above, so the top's levels check can now read a passing report, but the
+  top's full run has not been made on it.
+- The row ``pawpaw_scl_b:mutants:all`` was removed from ``signoff/pending``.
 - The top's DRC had no result at the time of writing. The kit's deck on the
   merged GDS took over an hour on stepping A's top.
 - The stage fails on the changed paths only. The first pipe run printed the
