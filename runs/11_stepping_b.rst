@@ -307,8 +307,9 @@ Not done or not checked
   above, so the top's levels check can now read a passing report, but the
   top's full run has not been made on it.
 - The row ``pawpaw_scl_b:mutants:all`` was removed from ``signoff/pending``.
-- The top's DRC had no result at the time of writing. The kit's deck on the
-  merged GDS took over an hour on stepping A's top.
+- The top's DRC and levels run was stopped at the end of the session without a
+  result. On stepping A's top the decks took about 30 minutes with the pipe
+  held as a black box on its own report.
 - The stage fails on the changed paths only. The first pipe run printed the
   whole level at -0.034 ns and passed, and sign-off found the miss. No check of
   the whole level has been added to the stage, and none has been seen to fail.
