@@ -6,8 +6,8 @@ HANDOFF_A_PIPE ?= $(PIPE_BUILD)
 HANDOFF_A_TOP ?= $(TOP_BUILD)
 HANDOFF_B_PIPE ?= $(PIPE_B_BUILD)
 HANDOFF_B_TOP ?= $(TOP_B_BUILD)
-HANDOFF_B_PIPE_USED ?= $(HANDOFF_B_PIPE)/used_spares.txt
-HANDOFF_B_TOP_USED ?= $(HANDOFF_B_TOP)/used_spares.txt
+HANDOFF_B_PIPE_USED ?= $(HANDOFF_B_PIPE)/reports/used_spares.txt
+HANDOFF_B_TOP_USED ?= $(HANDOFF_B_TOP)/reports/used_spares.txt
 
 .PHONY: handoff handoff-a handoff-b
 

@@ -41,7 +41,9 @@ proc spare_in_use {inst} {
 }
 
 # Each line of a list of used spares names a change and a spare instance, for example
-# "phase_rounding spare_x001_xor2_0"; a line starting with # is a comment.
+# "phase_rounding spare_x001_xor2_0"; a line starting with # is a comment. The ECO stage's own
+# list is read too: a header "change cell spare master x_um y_um" and a row for each patch cell,
+# whose third column is the spare.
 proc read_used_spares {file_name} {
   set used [dict create]
   set stream [open $file_name]
@@ -50,11 +52,16 @@ proc read_used_spares {file_name} {
     incr number
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 2} {
+    if {[regsub -all {\s+} $line " "] eq "change cell spare master x_um y_um"} continue
+    if {[llength $line] == 2} {
+      dict set used [lindex $line 1] [lindex $line 0]
+    } elseif {[llength $line] == 6 && [string is double -strict [lindex $line 4]]
+              && [string is double -strict [lindex $line 5]]} {
+      dict set used [lindex $line 2] [lindex $line 0]
+    } else {
       close $stream
-      utl::error FLW 80 "$file_name line $number is not 'change instance': $line"
+      utl::error FLW 80 "$file_name line $number is neither 'change instance' nor 'change cell spare master x_um y_um': $line"
     }
-    dict set used [lindex $line 1] [lindex $line 0]
   }
   close $stream
   return $used
