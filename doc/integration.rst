@@ -1,28 +1,110 @@
 Pawpaw-SCL integration notes
 ============================
 
-Pawpaw-SCL is delivered as a hard block of 2421.12 x 1897.56 um. The video input
-and both half-panel outputs are on its south edge in the neighbour's pin order,
-and APB, clocks, resets and test ports are on its west edge. Its supplies are
-TopMetal1 straps. Signals use Metal1 to Metal5, and TopMetal2 is left to the
-chip.
+Pawpaw-SCL is delivered as a hard block of 2421.12 x 1897.56 um
+(4,594,220 um\ :sup:`2`). The video input and both half-panel outputs are on
+its south edge in the neighbour's pin order, and APB, clocks, resets and test
+ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
+Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Figures below are stepping A's sign-off figures of the third layout pass
+(runs/08 of the repository, the ``closure`` record) unless a row names another
+run. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
+outline, so the figures that depend on those are the same for both steppings.
+
+Steppings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stepping
+     - What it is
+   * - A
+     - The full-mask design as specified in the Pawpaw-SCL interface document
+       (every section before Stepping B).
+   * - B
+     - A metal-only change of stepping A: phase rounding in both pipes and the
+       sticky underrun flag ERROR[8] (Pawpaw-SCL interface document, Stepping
+       B). The changes are built from spare cells already placed in stepping
+       A (19 cells a pipe, 18 at the top, including one spare flop), with
+       metal and via changes only. No cell is added, removed, moved or
+       resized, and the layers from Activ through Cont are equal to stepping
+       A's (base-layer XOR empty at both levels).
+
+What differs at the boundary: nothing in the pins, the outline, the abstract
+or the supply hookup. The timing views differ only where the changed nets
+touch a path, and the chip reads the views of the stepping that it builds. The
+register map differs in ERROR[8] only, which reads 0 in stepping A.
 
 Clocks and resets
 -----------------
 
 * ``clk`` is 118 MHz (8.47 ns) and ``pclk`` 50 MHz (20 ns). The two are
   asynchronous, and no phase relation between them is needed. In the ``shift``
-  mode the tester drives both at 25 MHz.
-* The block contains its clock trees. Its Liberty view carries the insertion
-  delay from each clock pin, and the chip balances the neighbour's registers to
-  it. The video port budgets (3.4 ns input delay, 3.8 ns output delay) assume
-  that the neighbour's registers are clocked by the same edge as the block's
-  ``clk`` pin.
+  mode the tester drives both at 25 MHz (40 ns).
+* The block contains its clock trees. The insertion delay from each clock pin
+  to the registers that serve the ports, as sign-off measured it (mean over
+  those registers, spread in brackets):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 28 28 28
+
+     * - Clock
+       - slow (1.08 V, 125 °C)
+       - typical (1.20 V, 25 °C)
+       - fast (1.32 V, −40 °C)
+     * - ``clk``
+       - 3.769 ns (0.039)
+       - 2.374 ns (0.030)
+       - 1.630 ns (0.028)
+     * - ``pclk``
+       - 0.443 ns (0.005)
+       - 0.281 ns (0.004)
+       - 0.190 ns (0.004)
+
+  The Liberty views carry these delays in their arcs. The chip balances the
+  neighbour's registers to them, or times the ports from the views.
+* Port budgets, referred to the clock as it arrives at the port registers:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Ports
+       - Input delay (max, min)
+       - Output delay (max, min)
+     * - video inputs and ``vout_ready``
+       - 3.4 ns, 0 ns
+       -
+     * - video outputs and ``vin_ready``
+       -
+       - 3.8 ns, 0 ns
+     * - APB inputs
+       - 10.0 ns, 0 ns (``pclk``)
+       -
+     * - APB outputs
+       -
+       - 9.0 ns, 0 ns (``pclk``)
+     * - ``scan_in[9:0]``, ``scan_out[9:0]``
+       - 3.4 ns, 0 ns
+       - 3.8 ns, 0 ns
+     * - ``scan_in[10]``, ``scan_out[10]``
+       - 10.0 ns, 0 ns (``pclk``)
+       - 9.0 ns, 0 ns (``pclk``)
+
+  Each input is driven by the equivalent of an ``sg13g2_buf_4`` and each
+  output loads 20 fF. Within these budgets the block meets setup by 0.483 ns
+  and hold by 0.019 ns (fast corner), the hold margin at the ports included.
 * ``rst_n`` and ``presetn`` are asynchronous and active low, and each is
-  synchronized inside the block. Their minimum lengths and what each does alone
-  are specified in the Pawpaw-SCL interface document (Resets). Both clocks must
-  run while either reset is low. The chip may reset the APB side alone, and the
-  video traffic then continues.
+  synchronized inside the block. Each must be held low for at least 10 ``clk``
+  periods and at least 4 ``pclk`` periods (84.7 ns at the functional clocks),
+  with both clocks running; the Pawpaw-SCL interface document (Resets) says
+  what each does alone and when the ports first accept a transfer after it.
+  The paths from the reset pins are bounded to one period of their clock. The
+  chip may reset the APB side alone, and the video traffic then continues.
 * ``test_mode`` and ``scan_en`` are held low in functional operation. In test,
   ``test_mode`` high lets the reset pins reach the flops directly.
 
@@ -52,8 +134,7 @@ band. The die's origin is its south-west corner, and the core starts at (20.16,
      - 1180 x 1640
 
 The sizes are derived in the Pawpaw-SCL design plan (Partitions and floorplan).
-The block has been taken through placement only, and these are the placed
-figures.
+These are the positions in the routed block of both steppings.
 
 Pin order
 ---------
@@ -129,29 +210,51 @@ Power
 -----
 
 The block's supply pins are vertical TopMetal1 straps, 4.0 um wide with one VDD
-and VSS pair each 75.6 um, over the full height of the die. The chip feeds them
-where its TopMetal2 VDD and VSS straps cross them, so those crossings are the
-top's feed points.
+and VSS pair each 75.6 um, over the full height of the die (93 VDD and 96 VSS
+pin shapes). The chip feeds them where its TopMetal2 VDD and VSS straps cross
+them, so those crossings are the block's feed points. Each pipe's supply pins
+are its Metal5 straps, which the block's TopMetal1 straps cross with vias only.
 
-We derive their pitch from the top's share of the static drop, 1.0% of 1.20 V
-(12 mV), as an estimate.
+Static IR drop and power, from sign-off (each level's budget is 1% of 1.20 V):
 
-* The Pawpaw-SCL design plan (Power grid) estimates the block at 91 mA, and we
-  size the feeds for 40 mA/mm², about twice the average and above the density
-  over the line stores.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Worst static drop
+     - Sources in the analysis
+   * - ``scl_pipe``
+     - 0.097% (VSS, 1.17 mV)
+     - ideal supplies on its 162 VSS and 163 VDD Metal5 pin shapes
+   * - ``pawpaw_scl``
+     - 0.167% (VSS, 2.0 mV)
+     - ideal supplies on all its TopMetal1 pin shapes
+
+The two shares add to 0.26% where a pipe sits, since the top's analysis holds
+each pipe's straps at the top's own drop. Neither analysis models the chip's
+TopMetal2 grid: both assume that every supply pin shape is fed. The power at
+the typical corner on the bench's workload is 51.6 mW a pipe and 124.3 mW for
+the block with both pipes (103.1 mW of it in the SRAMs).
+
+The feed pitch that the chip must give is an estimate, derived from the top's
+share of the static drop, 1.0% of 1.20 V (12 mV):
+
+* The Pawpaw-SCL design plan (Power grid) estimates the block at 91 mA; the
+  feeds are sized for 40 mA/mm², about twice the average and above the
+  density over the line stores. The signed-off power, 124.3 mW, is 104 mA.
 * A VDD strap then collects 40 mA/mm² × 75.6 um = 3.0 uA per um of its length,
   and its resistance is 0.021 Ω/sq / 4.0 um = 5.25 mΩ per um.
 * With feed points P apart, the largest drop between them is 3.0 uA/um × 5.25
   mΩ/um × P² / 8 = 2.0 × 10\ :sup:`-9` V/um² × P².
-* The TopVia1 stacks and the band's lower grid take well under 1 mV (estimate),
-  so we give TopMetal1 6 mV, which allows P up to about 1,740 um.
+* The TopVia1 stacks and the lower grid take well under 1 mV (estimate), which
+  leaves TopMetal1 6 mV and allows P up to about 1,740 um.
 
-We state a pitch of at most 800 um for each net, with the outermost crossings
-within 400 um of the north and south edges. That puts the TopMetal1 drop at
-about 1.3 mV (estimate), which leaves room for a chip grid that is not aligned
-to the block and for a current well above the estimate. The top's IR analysis
-feeds the straps on this 800 um grid, the worst case that the chip may give. A
-closer chip grid is always allowed.
+The chip feeds each net at a pitch of at most 800 um, with the outermost
+crossings within 400 um of the north and south edges. That puts the TopMetal1
+drop at about 1.3 mV (estimate) on top of the analysed figures, and leaves room
+for a chip grid that is not aligned to the block. A closer chip grid is always
+allowed.
 
 TopMetal2
 ---------
@@ -174,9 +277,10 @@ high. The chain lengths are in the scan report of each build.
 Hand-off views
 --------------
 
-The repository's Makefile is to build these views from a clean checkout, and
-they are not kept in the repository. None of them is built yet, since the block
-has not been routed.
+``make handoff`` builds the views of both steppings from their final databases,
+under ``build/handoff/a`` and ``build/handoff/b``; they are not kept in the
+repository. Each folder holds the files below for ``pawpaw_scl`` and for
+``scl_pipe``, and a MANIFEST with each file's size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -185,17 +289,37 @@ has not been routed.
    * - View
      - Contents
    * - GDS
-     - the routed block with both pipes and the SRAM macros merged
+     - the routed level; the top's has both pipes and the SRAM macros merged
    * - LEF
-     - outline, signal pins on Metal2 (south) and Metal3 (west), VDD and VSS
-       pins on TopMetal1, obstructions on Metal1 to TopMetal1, nothing on
-       TopMetal2
+     - outline, signal pins (top: Metal2 south, Metal3 west), VDD and VSS pins
+       (top: TopMetal1; pipe: Metal5), every used layer obstructed over the
+       level, nothing on TopMetal2
    * - Liberty
-     - timing model of the block in the ``func`` mode at the slow (1.08 V,
-       125 °C) and fast (1.32 V, −40 °C) corners, with clock insertion delays
+     - timing model in the ``func`` mode at the slow (1.08 V, 125 °C), typical
+       (1.20 V, 25 °C) and fast (1.32 V, −40 °C) corners, each written in a
+       session with only its corner loaded, with the propagated clock tree and
+       extracted parasitics
    * - netlist
-     - Verilog of ``pawpaw_scl`` and of ``scl_pipe`` after scan insertion
+     - Verilog of the level after scan insertion and layout
    * - SPEF
-     - parasitics of each level at each corner, for flat timing at the chip
+     - extracted parasitics of the level at each corner
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - the ``func`` and ``shift`` modes, each written out resolved (port
+       budgets as numbers, no file sourced); each was read back in place of
+       the project's SDC and gave the same slack
+   * - spare report
+     - every spare cluster with its cells, positions and tie state, and in
+       stepping B the change that uses each spare
+   * - base-layer XOR
+     - stepping B only: the comparison with stepping A from Activ through Cont
+
+Not signed off, or signed off with a thin margin
+------------------------------------------------
+
+* The block's hold margin at the fast corner is 0.019 ns over the 50 ps
+  uncertainty; the pipe's is 0.052 ns.
+* The static IR figures assume a fed supply pin everywhere; the chip's own
+  grid and its feed pitch are not analysed with the block.
+* The chip-level antenna check with the kit's stricter deck over the pipes'
+  edges, and a dynamic (vectored) drop, were not run.
+* The state of each sign-off run, with its commit, is in the README (Status).
