@@ -7,9 +7,8 @@ its south edge in the neighbour's pin order, and APB, clocks, resets and test
 ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-Figures below are stepping A's sign-off figures of the third layout pass
-(runs/08 of the repository, the ``closure`` record) unless a row names another
-run. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
+Figures below are the sign-off figures of release 1.0 (run record "Release 1.0
+from a clean checkout"), for stepping A unless stepping B is named. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
 outline, so the figures that depend on those are the same for both steppings.
 
 Steppings
@@ -320,6 +319,12 @@ Not signed off, or signed off with a thin margin
   uncertainty; the pipe's is 0.052 ns.
 * The static IR figures assume a fed supply pin everywhere; the chip's own
   grid and its feed pitch are not analysed with the block.
-* The chip-level antenna check with the kit's stricter deck over the pipes'
-  edges, and a dynamic (vectored) drop, were not run.
+* A stricter reading of the kit's antenna deck, which counts a diode only
+  where it joins the net below the layer judged, shows 6 nets over the ratio
+  limit of 200 in the block's GDS of either stepping (worst 222.7, the pipe
+  input ``p_start[25]`` through a hold buffer; 215.4 on ``cw_data[25]``; 203.5
+  on the block input ``vin_eol``). Sign-off's antenna check passes. The chip's
+  own wires on ``vin_eol`` and the other inputs can add to these ratios where
+  they join below the layer of the chip's driver or diode.
+* A dynamic (vectored) drop was not analysed.
 * The state of each sign-off run, with its commit, is in the README (Status).

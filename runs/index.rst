@@ -225,3 +225,39 @@ router's total; DRC is the detailed router's count.
      - n/a
      - n/a
      - n/a
+   * - 13_release, ``make signoff`` from clean (commit a00dcdf)
+     - scl_pipe
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.052
+     - n/a
+     - 0 (router and decks)
+     - 672,333
+   * - 13_release
+     - pawpaw_scl
+     - sign-off and release, both PASS
+     - +0.483
+     - 0
+     - +0.019
+     - n/a
+     - 0 (router and decks)
+     - 266,927
+   * - 13_release
+     - scl_pipe_b
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 13_release
+     - pawpaw_scl_b
+     - sign-off and release, both PASS
+     - +0.481
+     - 0
+     - +0.019
+     - n/a
+     - 0 (router and decks)
+     - unchanged

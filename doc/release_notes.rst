@@ -1,0 +1,104 @@
+Pawpaw-SCL release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 of Pawpaw-SCL is commit a00dcdf of the repository. It holds two
+steppings of the block ``pawpaw_scl`` and its hardened partition ``scl_pipe``
+in IHP SG13G2 at 118 MHz:
+
+* Stepping A, the full-mask design of the Pawpaw-SCL interface document.
+* Stepping B, a metal-only change of stepping A with phase rounding in each
+  pipe and the sticky underrun flag ERROR[8] (Pawpaw-SCL interface document,
+  Stepping B), built from spare cells placed in stepping A.
+
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` from a clean clone of commit a00dcdf, with an empty build
+folder, ran from 06:47:08 to 09:40:58 UTC (2 hours 54 minutes, on 2026-12-26). It synthesized and laid out
+both levels of stepping A, built stepping B from stepping A's routed databases,
+ran ``signoff run`` and ``signoff run --release`` on the four configurations,
+and ran the project's own checks on both steppings. The steps, their results
+and their run times are in the run record "Release 1.0 from a clean checkout".
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run``
+     - ``signoff run --release``
+   * - ``scl_pipe`` (A)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``pawpaw_scl`` (A)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``scl_pipe_b`` (B)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``pawpaw_scl_b`` (B)
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+
+Main figures (setup at the slow corner, hold at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+   * - setup slack, pipe and top
+     - +0.021 ns, +0.483 ns
+     - +0.021 ns, +0.481 ns
+   * - hold slack, pipe and top
+     - +0.052 ns, +0.019 ns
+     - +0.054 ns, +0.019 ns
+   * - flat timing across both levels, all modes and corners
+     - setup +0.031 ns, hold +0.019 ns
+     - not run
+   * - static IR drop, pipe and top
+     - 0.097%, 0.167%
+     - 0.097%, 0.167%
+   * - power at the workload, typical corner, pipe and block
+     - 51.6 mW, 124.3 mW
+     - 51.8 mW, 124.8 mW
+   * - die
+     - 2421.12 x 1897.56 um, 4,594,220 um\ :sup:`2`
+     - as A
+
+Stepping B's changes use 19 spare gates in each pipe (38 on the die) and 17
+spare gates with one spare flop at the top. No cell is added, removed, moved or
+resized, and the layers from Activ through Cont are equal to stepping A's at
+both levels.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff`` writes, for the top and the pipe of each stepping: GDS, LEF,
+Liberty at the slow, typical and fast corners, the gate-level netlist, SPEF at
+each corner, a resolved SDC for the ``func`` and ``shift`` modes, the spare-cell
+placement report and, for stepping B, the base-layer XOR report. The
+integration notes (Pawpaw-SCL integration notes) describe pins, budgets, clocks,
+resets, power hookup and the steppings.
+
+Known limits
+~~~~~~~~~~~~
+
+None of these is a sign-off item; the sign-off pending list is empty.
+
+* Hold margin at the top, fast corner: +0.019 ns over the 50 ps uncertainty.
+* A stricter reading of the kit's antenna deck, run on the top's GDS of both
+  steppings outside sign-off, shows 6 nets over the ratio limit of 200 (worst
+  222.7, on the pipe input ``p_start[25]`` through a hold buffer).
+* The SDCs set no clock-path transition limit; sign-off's clock slew check
+  stands.
+* Stepping B's patches name synthesized cells of stepping A; a stepping A
+  rebuilt with other names stops the stage before any change.
+* Flat timing across both levels ran on stepping A only.
+* Two mutants of the top survive with no test (run record "Top-level mutants").
