@@ -1,6 +1,40 @@
+--- a/rtl/pawpaw_scl.v
++++ b/rtl/pawpaw_scl.v
+@@ -104,6 +104,7 @@
+   wire        take_sof;
+   wire [3:0]  input_error;
+   wire        write_active;
++  wire        buffers_empty;
+   wire        wr_valid_left;
+   wire        wr_guard_left;
+   wire        wr_eol_left;
+@@ -132,6 +133,7 @@
+     .take_sof        (take_sof),
+     .error_pulse     (input_error),
+     .write_active    (write_active),
++    .buffers_empty   (buffers_empty),
+     .wr_valid_left   (wr_valid_left),
+     .wr_guard_left   (wr_guard_left),
+     .wr_eol_left     (wr_eol_left),
+@@ -215,6 +217,7 @@
+     .input_error        (input_error),
+     .write_active       (write_active),
+     .input_idle         (input_idle),
++    .input_drained      (buffers_empty & ~beat_valid),
+     .enable             (enable),
+     .src_half           (src_half),
+     .src_height         (src_height),
 --- a/rtl/scl_regs.v
 +++ b/rtl/scl_regs.v
-@@ -276,6 +276,7 @@
+@@ -22,6 +22,7 @@
+   input  wire [3:0]           input_error,
+   input  wire                 write_active,
+   input  wire                 input_idle,
++  input  wire                 input_drained,   // no accepted beat on its way to the stores
+   output reg                  enable,
+   output wire [9:0]           src_half,
+   output reg  [11:0]          src_height,
+@@ -276,6 +277,7 @@
    reg       starve_left;
    reg       starve_right;
    reg       starve_live;
@@ -8,23 +42,29 @@
  
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -301,6 +302,15 @@
+@@ -301,6 +303,21 @@
      end
    end
  
 +  // UNDERRUN FLAG
-+  // A set wins over a clear in the same cycle, as for the other error bits.
++  // A reader that waits while nothing accepted is still on its way to the stores waits for a
++  // beat that the source has not sent. The pipes' own starvation terms are taken, a cycle ahead
++  // of starve_left and starve_right, so that a row which has just drained never counts: its
++  // last credit comes back in the cycle in which the pipe's term falls. A set wins over a clear
++  // in the same cycle, as for the other error bits.
++  wire fetch_starved = (st_starve_left | st_starve_right) & write_active & input_idle & input_drained;
++
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      underrun <= 1'b0;
 +    else
-+      underrun <= starve_live | (underrun & ~(error_write & wdata[8]));
++      underrun <= fetch_starved | (underrun & ~(error_write & wdata[8]));
 +  end
 +
    // READ MUX
    reg [31:0] read_value;
  
-@@ -316,7 +326,7 @@
+@@ -316,7 +333,7 @@
        V_START:   read_value = {16'd0, v_start};
        STATUS:    read_value = {23'd0, starve_live, 2'd0, swap_armed, cw_valid, pending_valid,
                                 read_active, write_active, coef_set};
@@ -33,6 +73,42 @@
        COEF_HIGH: read_value = coef_high_read;
        default:   read_value = 32'd0;
      endcase
+--- a/rtl/scl_split.v
++++ b/rtl/scl_split.v
+@@ -21,6 +21,7 @@
+   output wire         take_sof,        // pending set capture
+   output reg  [3:0]   error_pulse,
+   output reg          write_active,
++  output wire         buffers_empty,   // both buffers empty, every credit back
+ 
+   // LEFT PIPE WRITES
+   output wire         wr_valid_left,
+@@ -115,6 +116,7 @@
+   wire [1:0] credit_return = {wr_credit_right, wr_credit_left};
+ 
+   wire [1:0] fits;
++  wire [1:0] side_empty;
+   wire [1:0] wr_valid;
+   wire [1:0] wr_guard;
+   wire [1:0] wr_eol;
+@@ -144,6 +146,9 @@
+ 
+       assign fits[side] = ({1'b0, count_next} + bound) <= DEPTH;
+ 
++      // Credits never exceed CREDITS (4), so bit 2 alone marks every credit back.
++      assign side_empty[side] = (count == 3'd0) & credits[2];
++
+       // BUFFER WRITE
+       integer i;
+       always @(posedge clk) begin
+@@ -235,6 +240,7 @@
+     end
+   end
+ 
++  assign buffers_empty = &side_empty;
+   assign wr_valid_left = wr_valid[0];
+   assign wr_guard_left = wr_guard[0];
+   assign wr_eol_left = wr_eol[0];
 --- a/tb/pawpaw_scl_stepb.svh
 +++ b/tb/pawpaw_scl_stepb.svh
 @@ -4,6 +4,7 @@
@@ -220,7 +296,7 @@
    endtask
  
    // VIDEO SOURCE
-@@ -799,6 +816,7 @@
+@@ -959,6 +976,7 @@
      line_compare = 1'b0;
      programmed = reset_settings();
      expected_error = '0;
@@ -228,7 +304,7 @@
      if (coefficient_write_open >= 0) begin
        for (int set = 0; set < 2; set++) begin
          if (coefficient_write_open < 64) coef_sets[set].hknown[coefficient_write_open] = 1'b0;
-@@ -1113,7 +1131,7 @@
+@@ -1310,7 +1328,7 @@
    task automatic expect_errors(string where);
      logic [31:0] data;
      reg_read(ADDR_ERROR, data);

@@ -100,13 +100,17 @@ eco-probe: $(PIPE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 
 # CHECKS ON BAD PATCHES
 # Each bad patch must stop the stage before routing with its own check's failure, and a moved
-# cell must fail the instance comparison. The probe patch passes the same checks.
+# cell must fail the instance comparison. Three of them name stepping A badly: by a generated
+# name, by a load query that finds fewer pins than it expects, and by a register that is not there. The probe patch passes the same checks.
 ECO_BROKEN_DIR ?= build/eco_broken
 ECO_BROKEN_CASES := \
   too_many_gates:'FAIL at most 30 gates a change' \
   flop_scan:'FAIL spare flops keep clock and scan nets' \
   tie_reconnect:'FAIL tied inputs stay tied' \
-  two_drivers:'FAIL one driver a changed net'
+  two_drivers:'FAIL one driver a changed net' \
+  generated_name:'FAIL names resolve on stepping A: u_coef/_39_ names a generated object' \
+  loads_count:'FAIL names resolve on stepping A: loads of q:u_hacc/cur_pos' \
+  no_register:'FAIL names resolve on stepping A: register u_hacc/cur_pos'
 
 check-eco-broken: $(PIPE_BUILD)/6_final.odb
 	@mkdir -p $(ECO_BROKEN_DIR)

@@ -53,8 +53,149 @@ proc find_iterm {pin} {
   return $iterm
 }
 
+# QUERIES
+# A patch names stepping A by what the RTL names, since synthesis and repair renumber everything
+# else. q:REGISTER is the net on the Q pin of the register's flop. d:REGISTER is that flop's D pin
+# as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
+# inside the instance 'within' that its net feeds, directly or through buffers outside it, scan
+# inputs aside, and it must find exactly 'count' pins. Plain names must name nothing generated.
+# Each query is resolved once, on stepping A, before any edit.
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc register_flop {register} {
+  if {![info exists ::register_flops]} {
+    set ::register_flops [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} continue
+      set name [plain_name [$inst getName]]
+      set cut [string first "\$" $name]
+      if {$cut >= 0} {
+        set name [string range $name 0 [expr {$cut - 1}]]
+      }
+      dict lappend ::register_flops $name $inst
+    }
+  }
+  set flops [expr {[dict exists $::register_flops $register] ? [dict get $::register_flops $register] : {}}]
+  if {[llength $flops] != 1} {
+    lappend ::query_faults "register $register matches [llength $flops] flops in the database"
+    return NULL
+  }
+  return [lindex $flops 0]
+}
+
+proc check_plain {name} {
+  foreach part [split [regsub -all {\[\d+\]} [plain_name $name] {}] /] {
+    if {[string first "\$" $part] >= 0 || [regexp {^_\d+_$|^[A-Za-z]+_?\d+$} $part]} {
+      lappend ::query_faults "$name names a generated object, so it needs a query (q:, d: or loads)"
+      return 0
+    }
+  }
+  return 1
+}
+
+proc resolve_net {reference} {
+  if {[string match new:* $reference] || $reference in {tielo tiehi clock:clk}} {
+    return $reference
+  }
+  if {![regexp {^(q|d):(.+)$} $reference - kind register]} {
+    if {![check_plain $reference]} {
+      return $reference
+    }
+    set net [find_by_name net $reference]
+    return [$net getName]
+  }
+  set flop [register_flop $register]
+  if {$flop eq "NULL"} {
+    return $reference
+  }
+  set pin [expr {$kind eq "q" ? "Q" : "D"}]
+  set net [[$flop findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    lappend ::query_faults "$reference: pin $pin of [$flop getName] has no net"
+    return $reference
+  }
+  puts "query: $reference is [$net getName] ([$flop getName]/$pin)"
+  return [$net getName]
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc loads_within {net within} {
+  set found {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current in $seen} continue
+    lappend seen $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SCD SCE}} continue
+      if {[string first $within/ [plain_name [$inst getName]]] == 0} {
+        lappend found [$inst getName]/$pin
+      } elseif {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc resolve_change {change} {
+  set cells {}
+  foreach cell [dict get $change cells] {
+    set pins [dict create]
+    dict for {pin reference} [dict get $cell pins] {
+      dict set pins $pin [resolve_net $reference]
+    }
+    dict set cell pins $pins
+    lappend cells $cell
+  }
+  set reconnect {}
+  foreach entry [dict get $change reconnect] {
+    set net [resolve_net [dict get $entry net]]
+    if {[dict exists $entry loads]} {
+      set source [resolve_net [dict get $entry loads]]
+      if {[string match *:* $source]} continue
+      set within [dict get $entry within]
+      set found [loads_within [find_by_name net $source] $within]
+      puts "query: loads of [dict get $entry loads] inside $within: [join $found { }]"
+      if {[llength $found] != [dict get $entry count]} {
+        lappend ::query_faults "loads of [dict get $entry loads] inside $within: [llength $found] pins,\
+          expected [dict get $entry count]"
+      }
+      foreach pin $found {
+        lappend reconnect [dict create pin $pin net $net]
+      }
+      continue
+    }
+    set pin [dict get $entry pin]
+    if {[string match d:* $pin]} {
+      set flop [register_flop [string range $pin 2 end]]
+      if {$flop eq "NULL"} continue
+      puts "query: $pin is [$flop getName]/D"
+      set pin [$flop getName]/D
+    } else {
+      check_plain [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    lappend reconnect [dict create pin $pin net $net]
+  }
+  dict set change cells $cells
+  dict set change reconnect $reconnect
+  return $change
+}
+
 # READING
-# Returns a list of changes, each a dict with name, level, cells and reconnect.
+# Returns a list of changes, each a dict with name, level, cells and reconnect, with every query
+# resolved to stepping A's names.
 proc read_patches {files level} {
   set changes {}
   foreach file_name $files {
@@ -108,12 +249,18 @@ proc read_patches {files level} {
       }
     }
     foreach entry $reconnect {
-      if {![dict exists $entry pin] || ![dict exists $entry net]} {
-        patch_error "$file_name has a reconnect entry without pin or net"
+      set keys [lsort [dict keys $entry]]
+      if {$keys ne {net pin} && $keys ne {count loads net rtl within}} {
+        patch_error "$file_name has a reconnect entry with keys $keys, not pin and net or loads, within, count, rtl and net"
       }
     }
     lappend changes [dict create name [file rootname [file tail $file_name]] level $level cells $cells \
       reconnect $reconnect]
+  }
+  set ::query_faults {}
+  set changes [lmap change $changes {resolve_change $change}]
+  if {[report_faults "names resolve on stepping A" $::query_faults]} {
+    utl::error FLW 126 "[llength $::query_faults] names did not resolve"
   }
   return $changes
 }

@@ -63,7 +63,8 @@ eco-check: stepb-source
 	$(ECO_PROVE) eco/underrun_flag.json $(ECO_TOP_ARGS) --out $(STEPB_BUILD)/eco/underrun_flag
 
 # A rounding that wraps past phase 63, and a flag whose set any write of bit 8 blocks, must fail
-# the proof, and fail it as a proof.
+# the proof, and fail it as a proof. A generated name, a load query that finds fewer pins than it
+# expects and a register that is not there must each fail its name check.
 eco-check-broken: stepb-source
 	@mkdir -p $(STEPB_BUILD)/eco
 	@for case in phase_rounding_wraps:PIPE underrun_write_blocks_set:TOP; do \
@@ -76,6 +77,16 @@ eco-check-broken: stepb-source
 	    echo "eco-check-broken: $$name was not refused by the proof"; exit 1; fi; \
 	done; \
 	echo "eco-check-broken: both broken patches failed the proof, as they must"
+	@for case in generated_name:'FAIL u_coef/_39_ names a generated object' \
+	  loads_count:'FAIL loads of q:u_hacc/cur_pos' no_register:'FAIL register u_hacc/cur_pos'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(ECO_PROVE) tests/cases/eco/$$name.json $(ECO_PIPE_ARGS) --out $(STEPB_BUILD)/eco/broken_$$name \
+	    > $(STEPB_BUILD)/eco/broken_$$name.log 2>&1; status=$$?; \
+	  grep -m1 '^FAIL' $(STEPB_BUILD)/eco/broken_$$name.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$expected" $(STEPB_BUILD)/eco/broken_$$name.log; then \
+	    echo "eco-check-broken: $$name was not refused by its name check"; exit 1; fi; \
+	done; \
+	echo "eco-check-broken: the three badly named patches failed the name checks, as they must"
 
 # BENCH AND MODEL OF STEPPING B
 # Every stepping A run on the patched copy, with the rounding and underrun tests after seam and
@@ -90,19 +101,25 @@ mutants-stepb: stepb-source
 	$(STEPB_SIGNOFF) signoff/pawpaw_scl_b.toml --only lock,design,bench,mutants --out build/signoff_mutants_top_b
 
 # RULES OF THE UNDERRUN FLAG
-# The cycle rules of ERROR[8] (set over clear, read before set, reset) are proved on the patched
-# RTL. A copy whose clear wins over a set must fail the first rule.
+# The cycle rules of ERROR[8] (set over clear, read before set, reset, no set while a beat drains,
+# outside a frame or while the source offers a beat) are proved on the patched RTL. A copy whose
+# clear wins over a set must fail the first rule, and a copy that sets on the pipes' starvation
+# alone, as the first patch did, must fail the drain rule.
+FLAG_BROKEN_CASES := underrun_clear_wins:'FAIL a set wins over a clear' \
+  underrun_frame_end_sets:'FAIL no set while an accepted beat is on its way'
+
 flag-rules: stepb-source
 	python3 scripts/flag_rules.py --rtl $(STEPB_RTL) --modules "$(STEPB_TOP_MODULES)" --out $(STEPB_BUILD)/flag_rules
 
 flag-rules-broken: stepb-source
-	rm -rf $(STEPB_BUILD)/flag_broken
-	mkdir -p $(STEPB_BUILD)/flag_broken
-	cp -r $(STEPB_RTL) $(STEPB_BUILD)/flag_broken/rtl
-	$(STEPB_PATCH) -d $(STEPB_BUILD)/flag_broken -i $(CURDIR)/tests/cases/eco/underrun_clear_wins.patch
-	@python3 scripts/flag_rules.py --rtl $(STEPB_BUILD)/flag_broken/rtl --modules "$(STEPB_TOP_MODULES)" \
-	  --out $(STEPB_BUILD)/flag_broken/proof > $(STEPB_BUILD)/flag_broken/proof.log 2>&1; status=$$?; \
-	  cat $(STEPB_BUILD)/flag_broken/proof.log; \
-	  if [ $$status -ne 1 ] || ! grep -q '^FAIL a set wins over a clear' $(STEPB_BUILD)/flag_broken/proof.log; then \
-	    echo "flag-rules-broken: the rule of set over clear did not fail"; exit 1; fi; \
-	  echo "flag-rules-broken: a clear that wins over a set fails the rule, as it must"
+	@for entry in $(FLAG_BROKEN_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; folder=$(STEPB_BUILD)/flag_broken/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $(STEPB_RTL) $$folder/rtl; \
+	  $(STEPB_PATCH) -d $$folder -i $(CURDIR)/tests/cases/eco/$$name.patch || { echo "flag-rules-broken: $$name does not apply"; exit 1; }; \
+	  python3 scripts/flag_rules.py --rtl $$folder/rtl --modules "$(STEPB_TOP_MODULES)" --out $$folder/proof \
+	    > $$folder/proof.log 2>&1; status=$$?; \
+	  cat $$folder/proof.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^$$expected" $$folder/proof.log; then \
+	    echo "flag-rules-broken: $$name did not fail '$$expected'"; exit 1; fi; \
+	done; \
+	echo "flag-rules-broken: both broken copies fail their rules, as they must"

@@ -23,6 +23,9 @@ FLOP_INPUTS = {"D", "CLK", "RESET_B"}
 FLOP_OUTPUTS = {"Q", "Q_N"}
 MAX_GATES = 30
 DRIVER_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO"}
+BUFFER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
+GENERATED = re.compile(r"^_\d+_$|^[A-Za-z]+_?\d+$")
+RECONNECT_KEYS = ({"pin", "net"}, {"loads", "within", "count", "rtl", "net"})
 
 failures = []
 
@@ -150,8 +153,10 @@ def check_patch(patch):
             if net.startswith("new:") and net not in drivers:
                 fail(f"{cell['name']}/{pin} reads {net}, which no patch cell drives")
     for entry in patch["reconnect"]:
-        if set(entry) != {"pin", "net"} or "/" not in entry.get("pin", ""):
-            fail(f"reconnect entry {entry} needs pin INSTANCE/PIN and net")
+        if set(entry) not in RECONNECT_KEYS or ("pin" in entry and "/" not in entry["pin"] and
+                                                not entry["pin"].startswith("d:")):
+            fail(f"reconnect entry {entry} needs pin (INSTANCE/PIN or d:REGISTER) and net, "
+                 f"or loads, within, count, rtl and net")
         elif entry["net"].startswith("new:") and entry["net"] not in drivers:
             fail(f"reconnect {entry['pin']} to {entry['net']}, which no patch cell drives")
     if len(flops) > 1:
@@ -163,13 +168,107 @@ def check_patch(patch):
     return drivers, flops
 
 
+# QUERIES
+# A patch names stepping A by what the RTL names, since synthesis and repair renumber everything
+# else. q:REGISTER is the net on the Q pin of the register's flop. d:REGISTER is that flop's D pin
+# as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
+# inside the instance 'within' that its net feeds, directly or through buffers outside it, scan
+# inputs aside, and it must find exactly 'count' pins. Plain names must name nothing generated.
+def check_plain(name):
+    for part in re.sub(r"\[\d+\]", "", name).split("/"):
+        if "$" in part or GENERATED.match(part):
+            fail(f"{name} names a generated object, so it needs a query (q:, d: or loads)")
+            return False
+    return True
+
+
+def resolve_patch(patch, instances, loads):
+    flops = {}
+    for name, (cell, pins) in instances.items():
+        if is_flop(cell):
+            flops.setdefault(name.split("$", 1)[0], []).append(name)
+
+    def flop_of(register):
+        found = flops.get(register, [])
+        if len(found) != 1:
+            fail(f"register {register} matches {len(found)} flops in the netlist")
+            return None
+        return found[0]
+
+    def net_of(reference):
+        if reference.startswith("new:") or reference in ("clock:clk", "tielo", "tiehi"):
+            return reference
+        match = re.match(r"^(q|d):(.+)$", reference)
+        if not match:
+            return reference if check_plain(reference) else None
+        flop = flop_of(match.group(2))
+        if flop is None:
+            return None
+        pin = "Q" if match.group(1) == "q" else "D"
+        net = instances[flop][1].get(pin)
+        if net is None:
+            fail(f"{reference}: pin {pin} of {flop} has no net")
+        else:
+            print(f"query: {reference} is {net} ({flop}/{pin})")
+        return net
+
+    def loads_within(net, within):
+        found, seen, queue = [], set(), [net]
+        while queue:
+            current = queue.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            for load in loads.get(current, []):
+                instance, pin = load.rsplit("/", 1)
+                if pin in ("SCD", "SCE"):
+                    continue
+                if instance.startswith(within + "/"):
+                    found.append(load)
+                elif instances[instance][0].startswith(BUFFER_MASTERS) and "X" in instances[instance][1]:
+                    queue.append(instances[instance][1]["X"])
+        return found
+
+    resolved = {"level": patch["level"], "cells": [], "reconnect": []}
+    for cell in patch["cells"]:
+        pins = {pin: net_of(reference) or reference for pin, reference in cell["pins"].items()}
+        resolved["cells"].append(dict(cell, pins=pins))
+    rtl_targets = {}
+    for entry in patch["reconnect"]:
+        net = net_of(entry["net"]) or entry["net"]
+        if "loads" in entry:
+            source = net_of(entry["loads"])
+            if source is None:
+                continue
+            found = loads_within(source, entry["within"])
+            print(f"query: loads of {entry['loads']} inside {entry['within']}: {' '.join(found) or 'none'}")
+            if len(found) != entry["count"]:
+                fail(f"loads of {entry['loads']} inside {entry['within']}: {len(found)} pins, expected {entry['count']}")
+            for pin in found:
+                resolved["reconnect"].append({"pin": pin, "net": net})
+                rtl_targets[pin] = split_bit(entry["rtl"])
+            continue
+        pin = entry["pin"]
+        if pin.startswith("d:"):
+            flop = flop_of(pin[2:])
+            if flop is None:
+                continue
+            print(f"query: {pin} is {flop}/D")
+            pin = f"{flop}/D"
+        else:
+            check_plain(pin.rsplit("/", 1)[0])
+        resolved["reconnect"].append({"pin": pin, "net": net})
+    stop_on_failures("the queries")
+    return resolved, rtl_targets
+
+
 # RTL SIDES
 # Each side is flattened with every register cut into a state input (.q) and a next-state output
 # (.d), so that the proof compares the logic between registers from matching states. Asynchronous
 # resets are read as synchronous ones, which leaves the state free and puts the reset into the next
 # state. The wires that the proof reads become ports first, and other names are purged, so that a
 # register's state input is named after its own wire on both sides and not after an alias.
-def expose_rtl(name, files, blackboxes, level, wires, out_dir, liberty, srams):
+def expose_rtl(name, files, blackboxes, level, wires, out_dir, liberty, srams, cut=()):
     source = os.path.join(out_dir, name + "_src")
     os.makedirs(source, exist_ok=True)
     copies = []
@@ -188,6 +287,8 @@ def expose_rtl(name, files, blackboxes, level, wires, out_dir, liberty, srams):
             stream.write(f"read_verilog -sv -lib {path}\n")
         stream.write("read_verilog -sv " + " ".join(copies) + "\n")
         stream.write(f"hierarchy -top {level}\nproc\nflatten\ndffunmap\n")
+        for wire in sorted(cut):
+            stream.write(f"expose -input w:{wire}\n")
         for wire in sorted(wires):
             stream.write(f"expose w:{wire}\n")
         stream.write("opt_clean -purge\nexpose -evert-dff\nopt_clean\n")
@@ -206,6 +307,21 @@ def expose_rtl(name, files, blackboxes, level, wires, out_dir, liberty, srams):
         elif wire + ".q" in module["ports"] and module["ports"][wire]["bits"] != module["ports"][wire + ".q"]["bits"]:
             fail(f"{name}: register {wire} reads state from another name, so the sides could differ")
     return ports
+
+
+# Wires of the level that a black box drives, by the black box's output ports.
+def blackbox_outputs(level_file, blackbox_files):
+    text = re.sub(r"//.*", "", open(level_file).read())
+    driven = {}
+    for path in blackbox_files:
+        source = re.sub(r"//.*", "", open(path).read())
+        module = re.search(r"\bmodule\s+(\w+)", source).group(1)
+        outputs = set(re.findall(r"\boutput\s+(?:wire\s+|reg\s+)?(?:\[[^\]]+\]\s*)?(\w+)", source))
+        for instance, body in re.findall(r"\b" + module + r"\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\((.*?)\);", text, re.S):
+            for port, wire in re.findall(r"\.(\w+)\s*\(\s*(\w+)\s*\)", body):
+                if port in outputs:
+                    driven[wire] = f"{instance}.{port}"
+    return driven
 
 
 def run_yosys(script, log):
@@ -260,6 +376,7 @@ def main():
     # NAMES AGAINST THE NETLIST
     ports, instances, drivers, loads = read_netlist(arguments.netlist, level)
     print(f"netlist: {arguments.netlist}, {len(instances)} instances, {len(ports)} port bits")
+    patch, rtl_targets = resolve_patch(patch, instances, loads)
     rtl_wires = set()
     for module in [level]:
         text = open(os.path.join(arguments.rtl_a, module + ".v")).read()
@@ -326,7 +443,13 @@ def main():
 
     targets = {}
     for key, (old, new, instance, cell, pin) in moved.items():
-        if is_flop(cell) and pin == "D":
+        if key in rtl_targets:
+            base, bit = rtl_targets[key]
+            if base not in rtl_wires:
+                fail(f"reconnect {key}: {base} is no wire of {level}")
+                continue
+            targets[key] = (new, ("wire", base, bit, False))
+        elif is_flop(cell) and pin == "D":
             register = register_of(instance)
             targets[key] = (new, ("next", register[0], register[1], False))
         else:
@@ -356,12 +479,22 @@ def main():
     registers = {m[1] for m in inputs.values() if m[0] != "wire"} | {m[1] for n, m in targets.values() if m[0] != "wire"}
     wires_a = registers | {m[1] for m in inputs.values() if m[0] == "wire"}
     wires_b = registers | {m[1] for n, m in targets.values() if m[0] == "wire"}
+
+    # A wire that a black box drives has no function on either side. It is cut into an input of
+    # both, which holds because both sides take it from the same unchanged black box.
+    driven = blackbox_outputs(os.path.join(arguments.rtl_a, level + ".v"),
+                              [os.path.join(arguments.rtl_a, m + ".v") for m in blackboxes])
+    cut = {m[1] for m in inputs.values() if m[0] == "wire" and m[1] in driven}
+    for wire in sorted(cut):
+        print(f"cut: {wire}, driven by black box output {driven[wire]}")
+        if wire in wires_b - registers:
+            fail(f"{wire} is both read and changed by the patch")
     ports_a = expose_rtl("rtl_a", [os.path.join(arguments.rtl_a, m + ".v") for m in modules],
-                         [os.path.join(arguments.rtl_a, m + ".v") for m in blackboxes], level, wires_a,
-                         arguments.out, liberty, srams)
+                         [os.path.join(arguments.rtl_a, m + ".v") for m in blackboxes], level, wires_a - cut,
+                         arguments.out, liberty, srams, cut)
     ports_b = expose_rtl("rtl_b", [os.path.join(arguments.rtl_b, m + ".v") for m in modules],
                          [os.path.join(arguments.rtl_b, m + ".v") for m in blackboxes], level, wires_b,
-                         arguments.out, liberty, srams)
+                         arguments.out, liberty, srams, cut)
 
     # The register that only stepping B has is the patch's flop.
     # Function temporaries carry the source path in their names and are left out.

@@ -22,6 +22,12 @@ RULES = [
      "!(execute && address == 10'd9) || next_read_8 == flag"),
     ("rst_n clears the flag",
      "reset_n || !next_flag"),
+    ("no set while an accepted beat is on its way to the stores",
+     "!reset_n || drained || flag || !next_flag"),
+    ("no set outside an input frame",
+     "!reset_n || in_frame || flag || !next_flag"),
+    ("no set while the source offers a beat",
+     "!reset_n || idle || flag || !next_flag"),
 ]
 
 
@@ -36,11 +42,13 @@ def main():
     liberty = f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     os.makedirs(arguments.out, exist_ok=True)
 
-    wires = {"u_regs.underrun", "u_regs.starve_live", "u_regs.error_write", "u_regs.wdata", "u_regs.execute",
-             "u_regs.address", "u_regs.read_data", "clk_rst_n"}
+    wires = {"u_regs.underrun", "u_regs.fetch_starved", "u_regs.error_write", "u_regs.wdata", "u_regs.execute",
+             "u_regs.address", "u_regs.read_data", "u_regs.input_drained", "u_regs.write_active",
+             "u_regs.input_idle", "clk_rst_n"}
     files = [os.path.join(arguments.rtl, module + ".v") for module in arguments.modules.split()]
+    # The pipes are black boxes, so their starvation outputs are free inputs here.
     ports = eco_prove.expose_rtl("rtl_b", files, [os.path.join(arguments.rtl, "scl_pipe.v")], "pawpaw_scl",
-                                 wires, arguments.out, liberty, [])
+                                 wires, arguments.out, liberty, [], cut={"st_starve_left", "st_starve_right"})
     eco_prove.stop_on_failures("the RTL")
 
     # WRAPPER
@@ -53,7 +61,10 @@ def main():
     lines.append(f"  rtl_b side (\n{connections}\n  );")
     lines += [
         f"  wire reset_n = {esc('side_clk_rst_n')};",
-        f"  wire starve = {esc('side_u_regs.starve_live')};",
+        f"  wire starve = {esc('side_u_regs.fetch_starved')};",
+        f"  wire drained = {esc('side_u_regs.input_drained')};",
+        f"  wire in_frame = {esc('side_u_regs.write_active')};",
+        f"  wire idle = {esc('side_u_regs.input_idle')};",
         f"  wire error_write = {esc('side_u_regs.error_write')};",
         f"  wire [31:0] write_data = {esc('side_u_regs.wdata')};",
         f"  wire execute = {esc('side_u_regs.execute')};",
