@@ -689,8 +689,11 @@ each output column. The seam check, the beats and the marks do not change.
 Underrun flag
 ~~~~~~~~~~~~~
 
-ERROR[8] becomes a sticky underrun flag. It records that a pipe was starved
-(STATUS[8] was 1) at some time since the flag was last cleared.
+ERROR[8] becomes a sticky underrun flag. It records fetch starvation, that is,
+a pipe's reader waiting for a source beat that the input has not yet accepted,
+in a frame whose ``vin_sof`` has been accepted, while ``vin_valid`` is low. Rows
+that are still on their way to the line stores, as at the end of every line and
+frame, do not set it, and neither does a pause between frames.
 
 .. list-table::
    :header-rows: 1
@@ -705,23 +708,60 @@ ERROR[8] becomes a sticky underrun flag. It records that a pipe was starved
      - 8
      - W1C
      - 0
-     - underrun flag. Set in the ``clk`` cycle after each cycle in which the
-       starvation term of STATUS[8] is 1. Cleared by a write to ERROR with
-       bit 8 at 1. A write with bit 8 at 0 leaves it.
+     - underrun flag. Set at the end of each ``clk`` cycle in which the set
+       term below is 1. Cleared by a write to ERROR with bit 8 at 1. A write
+       with bit 8 at 0 leaves it.
+   * - STATUS (0x020)
+     - 8
+     - RO
+     - 0
+     - starvation, live, as in stepping A (below). It does not feed the flag.
+
+The set term is the AND of four terms, each taken in the same ``clk`` cycle
+*n*:
+
+.. list-table:: Terms of the underrun set in cycle *n*
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Term
+     - Value
+   * - waiting
+     - 1 when, in cycle *n* − 1, either pipe's reader was ready to start an
+       output line and one of the source rows that the line reads had not
+       been written to its line stores by the end of cycle *n* − 3. This is
+       the pipe's own starvation term.
+   * - in frame
+     - STATUS[1] in cycle *n*: 1 from the second cycle after the accepted
+       ``vin_sof`` beat to the end of the cycle after the frame's last beat.
+   * - idle
+     - 1 when ``vin_ready`` was high and ``vin_valid`` low in cycle *n* − 1.
+   * - drained
+     - 1 when no beat was accepted in cycle *n* − 1 and, in cycle *n*, both
+       write buffers are empty and each pipe holds all four of its credits.
+       Every beat accepted before cycle *n* − 1 has then been written to the
+       line stores.
+
+A row that drains holds no set. Its last word's credit comes back in the same
+cycle in which waiting falls for it, so drained and waiting are never 1 together
+for a row that was accepted. A set therefore means that, with nothing of the
+frame left on its way, a reader waited for a row whose beats the source had not
+sent. Any pause of the source while a reader needs the next line sets the flag,
+a horizontal blanking included. A pause after a frame's last beat does not,
+because in frame has fallen, and neither does a pause after a line that the
+reader waits for, because the line drains first.
+
+STATUS[8] keeps stepping A's definition. It is 1 in cycle *n* + 2 when waiting is
+1 in cycle *n* and idle is 1 in cycle *n* + 1. It is therefore also 1 while rows
+drain at a line or frame end with ``vin_valid`` low, which is why it does not
+feed the flag.
 
 The flag is reset by ``rst_n`` alone, as the other registers are. ``presetn``
 does not change it. Bits 7:0 of ERROR behave as in stepping A.
 
 A read returns the flag as it is in the cycle in which the register file
-performs the read. In practice a read of ERROR that starts after a read of
-STATUS has returned STATUS[8] at 1 returns ERROR[8] at 1, unless a clear came
-between them. While the input is offered in every cycle, the flag is not set,
-in a 2:1 vertical downscale as well, because STATUS[8] needs ``vin_valid`` low.
-When the source stops after a frame's last beat, the output side can still wait
-for the last rows to be written, and that sets the flag. The bench's underrun run
-sees it set once its full-rate source has stopped after the last frame. Software
-that reads the flag for field diagnosis must therefore clear it after the source
-has stopped and judge it over a span of continuous input.
+performs the read. While the input is offered in every cycle the flag is not
+set, because idle is 0.
 
 .. list-table:: Where requests meet on ERROR[8]
    :header-rows: 1
@@ -731,13 +771,13 @@ has stopped and judge it over a span of continuous input.
      - Outcome
    * - set and clear in the same cycle
      - The set wins and the flag stays 1, as for the other ERROR bits. While
-       the pipes stay starved, a clear therefore leaves the flag at 1.
+       a reader stays starved, a clear therefore leaves the flag at 1.
    * - read in the cycle of a set
      - The read returns the value before the set (0). The next read returns 1.
    * - read and clear
      - They cannot meet, because the register file performs one access at a
        time. A read whose access starts after the clearing write has
-       completed returns 0, unless the pipes were starved after the clear.
+       completed returns 0, unless the set term was 1 after the clear.
    * - ``rst_n`` and a set
      - The reset wins. The flag is 0 while ``rst_n`` is asserted and until a
-       later starvation sets it.
+       later set.

@@ -7,7 +7,7 @@ ECO_SCRIPTS := flow/eco_b.tcl flow/eco_patch.tcl flow/spares.tcl flow/scl_pipe/p
 PIPE_B_VIEWS = $(PIPE_B_BUILD)/views
 ECO_PROBES := tests/cases/eco/pipe_probe.json tests/cases/eco/top_probe.json
 
-.PHONY: pipe-b pipe-b-views top-b stepping-b eco-probe check-eco-broken check-eco-timing-broken eco-inputs-changed
+.PHONY: pipe-b pipe-b-views top-b stepping-b eco-probe check-eco-broken check-eco-timing-broken check-eco-renamed eco-inputs-changed
 
 pipe-b: $(PIPE_B_BUILD)/6_final.odb $(PIPE_B_BUILD)/6_final.gds
 pipe-b-views: $(PIPE_B_VIEWS)/scl_pipe.lef $(foreach corner,slow typ fast,$(PIPE_B_VIEWS)/scl_pipe_$(corner).lib)
@@ -154,3 +154,45 @@ check-eco-timing-broken: $(PIPE_BUILD)/6_final.odb
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL changed paths met at both corners' $(ECO_BROKEN_DIR)/slow_path.log; then \
 	    echo "check-eco-timing-broken: the slow patch exited $$status without the timing failure"; exit 1; fi; \
 	  echo "check-eco-timing-broken: the slow patch failed the timing check, as it must"
+
+# RENAMED STEPPING A
+# The patches must find their pins on a copy of stepping A in which every generated name differs,
+# as after a rebuild with another tool version. The proof must pass on the copy's netlists, and the
+# stage's checks must take the same spares and move as many pins there as on stepping A itself.
+ECO_RENAMED_DIR ?= build/eco_renamed
+ECO_RENAMED_STAGE = ECO_CHECKS_ONLY=1 ECO_PATCHES="$(ECO_PATCHES)" ECO_START_VIEWS=$(TOP_MACRO_VIEWS) \
+  PLATFORM_DIR=$(TOP_PLATFORM) PIPE_VIEWS=$(TOP_MACRO_VIEWS) TOP_SDC=$(TOP_SDC) NUM_CORES=$(ECO_THREADS) $(ECO_OPENROAD)
+
+check-eco-renamed: stepb-source $(PIPE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
+	rm -rf $(ECO_RENAMED_DIR)
+	mkdir -p $(ECO_RENAMED_DIR)
+	RENAME_DB=$(PIPE_BUILD)/6_final.odb RENAME_OUT=$(ECO_RENAMED_DIR)/scl_pipe \
+	  $(ECO_OPENROAD) tests/cases/eco/rename_generated.tcl > $(ECO_RENAMED_DIR)/rename_pipe.log 2>&1 \
+	  || { tail -3 $(ECO_RENAMED_DIR)/rename_pipe.log; exit 1; }
+	RENAME_DB=$(TOP_BUILD)/6_final.odb RENAME_OUT=$(ECO_RENAMED_DIR)/pawpaw_scl \
+	  $(ECO_OPENROAD) tests/cases/eco/rename_generated.tcl > $(ECO_RENAMED_DIR)/rename_top.log 2>&1 \
+	  || { tail -3 $(ECO_RENAMED_DIR)/rename_top.log; exit 1; }
+	@grep -h '^renamed' $(ECO_RENAMED_DIR)/rename_pipe.log $(ECO_RENAMED_DIR)/rename_top.log
+	$(ECO_PROVE) eco/phase_rounding.json --netlist $(ECO_RENAMED_DIR)/scl_pipe/6_final.v --modules "$(STEPB_PIPE_MODULES)" \
+	  --out $(ECO_RENAMED_DIR)/proof_pipe > $(ECO_RENAMED_DIR)/proof_pipe.log 2>&1 || { tail -5 $(ECO_RENAMED_DIR)/proof_pipe.log; exit 1; }
+	$(ECO_PROVE) eco/underrun_flag.json --netlist $(ECO_RENAMED_DIR)/pawpaw_scl/6_final.v --modules "$(STEPB_TOP_MODULES)" \
+	  --blackboxes scl_pipe --out $(ECO_RENAMED_DIR)/proof_top > $(ECO_RENAMED_DIR)/proof_top.log 2>&1 \
+	  || { tail -5 $(ECO_RENAMED_DIR)/proof_top.log; exit 1; }
+	@grep -h '^query: \(loads\|d:\)\|^PASS' $(ECO_RENAMED_DIR)/proof_pipe.log $(ECO_RENAMED_DIR)/proof_top.log
+	@for level in scl_pipe pawpaw_scl; do \
+	  for copy in original renamed; do \
+	    start=$(ECO_RENAMED_DIR)/$$level; [ $$copy = renamed ] || start=$$([ $$level = scl_pipe ] && echo $(PIPE_BUILD) || echo $(TOP_BUILD)); \
+	    ECO_LEVEL=$$level ECO_START=$$start ECO_BUILD=$(ECO_RENAMED_DIR)/stage_$${level}_$$copy $(ECO_RENAMED_STAGE) \
+	      flow/eco_b.tcl > $(ECO_RENAMED_DIR)/stage_$${level}_$$copy.log 2>&1 \
+	      || { grep -E '^(FAIL|\[ERROR)' $(ECO_RENAMED_DIR)/stage_$${level}_$$copy.log; exit 1; }; \
+	  done; \
+	  cmp $(ECO_RENAMED_DIR)/stage_$${level}_original/reports/used_spares.txt \
+	    $(ECO_RENAMED_DIR)/stage_$${level}_renamed/reports/used_spares.txt \
+	    || { echo "check-eco-renamed: $$level takes other spares on the renamed copy"; exit 1; }; \
+	  moved=$$(grep -h 'pins moved' $(ECO_RENAMED_DIR)/stage_$${level}_original.log); \
+	  grep -qx "$$moved" $(ECO_RENAMED_DIR)/stage_$${level}_renamed.log \
+	    || { echo "check-eco-renamed: $$level moves other pins on the renamed copy"; exit 1; }; \
+	  grep -q '^query: .*_renamed' $(ECO_RENAMED_DIR)/stage_$${level}_renamed.log \
+	    || { echo "check-eco-renamed: no query of $$level found a renamed object"; exit 1; }; \
+	  echo "check-eco-renamed: $$level: $$moved, the same spares on both copies"; \
+	done
