@@ -737,10 +737,10 @@ The set term is the AND of four terms, each taken in the same ``clk`` cycle
    * - idle
      - 1 when ``vin_ready`` was high and ``vin_valid`` low in cycle *n* − 1.
    * - drained
-     - 1 when no beat was accepted in cycle *n* − 1 and, in cycle *n*, both
-       write buffers are empty and each pipe holds all four of its credits.
-       Every beat accepted before cycle *n* − 1 has then been written to the
-       line stores.
+     - 1 when, in cycle *n*, both write buffers are empty and each pipe holds
+       all four of its credits. With idle at 1 no beat was accepted in cycle
+       *n* − 1, so every accepted beat has then been written to the line
+       stores.
 
 A row that drains holds no set. Its last word's credit comes back in the same
 cycle in which waiting falls for it, so drained and waiting are never 1 together

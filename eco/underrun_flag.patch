@@ -20,7 +20,7 @@
      .input_error        (input_error),
      .write_active       (write_active),
      .input_idle         (input_idle),
-+    .input_drained      (buffers_empty & ~beat_valid),
++    .input_drained      (buffers_empty),
      .enable             (enable),
      .src_half           (src_half),
      .src_height         (src_height),
@@ -30,7 +30,7 @@
    input  wire [3:0]           input_error,
    input  wire                 write_active,
    input  wire                 input_idle,
-+  input  wire                 input_drained,   // no accepted beat on its way to the stores
++  input  wire                 input_drained,   // write buffers empty and every credit back
    output reg                  enable,
    output wire [9:0]           src_half,
    output reg  [11:0]          src_height,
@@ -42,16 +42,17 @@
  
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -301,6 +303,21 @@
+@@ -301,6 +303,22 @@
      end
    end
  
 +  // UNDERRUN FLAG
 +  // A reader that waits while nothing accepted is still on its way to the stores waits for a
-+  // beat that the source has not sent. The pipes' own starvation terms are taken, a cycle ahead
-+  // of starve_left and starve_right, so that a row which has just drained never counts: its
-+  // last credit comes back in the cycle in which the pipe's term falls. A set wins over a clear
-+  // in the same cycle, as for the other error bits.
++  // beat that the source has not sent. An idle input took no beat in the cycle before, so the
++  // port register is empty too. The pipes' own starvation terms are taken, a cycle ahead of
++  // starve_left and starve_right, so that a row which has just drained never counts: its last
++  // credit comes back in the cycle in which the pipe's term falls. A set wins over a clear in
++  // the same cycle, as for the other error bits.
 +  wire fetch_starved = (st_starve_left | st_starve_right) & write_active & input_idle & input_drained;
 +
 +  always @(posedge clk or negedge rst_n) begin
@@ -64,7 +65,7 @@
    // READ MUX
    reg [31:0] read_value;
  
-@@ -316,7 +333,7 @@
+@@ -316,7 +334,7 @@
        V_START:   read_value = {16'd0, v_start};
        STATUS:    read_value = {23'd0, starve_live, 2'd0, swap_armed, cw_valid, pending_valid,
                                 read_active, write_active, coef_set};

@@ -1,6 +1,6 @@
 --- a/rtl/scl_regs.v
 +++ b/rtl/scl_regs.v
-@@ -316,7 +316,7 @@
+@@ -317,7 +317,7 @@
      if (!rst_n)
        underrun <= 1'b0;
      else
