@@ -397,7 +397,10 @@ def main():
         moved[entry["pin"]] = (pins[pin], entry["net"], instance, cell, pin)
 
     # A net's meaning in the RTL: a register's state, a register's next state, or a named wire.
+    # A buffer passes its input's meaning on.
     def meaning_a(net):
+        if net in drivers and drivers[net][1].startswith(BUFFER_MASTERS) and "A" in instances[drivers[net][0]][1]:
+            return meaning_a(instances[drivers[net][0]][1]["A"])
         if net in drivers and is_flop(drivers[net][1]):
             instance, cell, pin = drivers[net]
             register = register_of(instance)

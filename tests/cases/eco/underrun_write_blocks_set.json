@@ -17,7 +17,7 @@
  {"name": "underrun_count_01", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[0].count[0]", "B": "q:u_split/pipe_buffer[0].count[1]", "Y": "new:underrun_count_01"}},
  {"name": "underrun_count_2x", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[0].count[2]", "B": "q:u_split/pipe_buffer[1].count[0]", "Y": "new:underrun_count_2x"}},
  {"name": "underrun_count_12", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[1].count[1]", "B": "q:u_split/pipe_buffer[1].count[2]", "Y": "new:underrun_count_12"}},
- {"name": "underrun_calm_n", "kind": "nor2", "pins": {"A": "st_starve_left", "B": "st_starve_right", "Y": "new:underrun_calm_n"}},
+ {"name": "underrun_calm_n", "kind": "nor2", "pins": {"A": "d:u_regs/starve_left", "B": "d:u_regs/starve_right", "Y": "new:underrun_calm_n"}},
  {"name": "underrun_wait", "kind": "inv", "pins": {"A": "new:underrun_calm_n", "Y": "new:underrun_wait"}},
  {"name": "underrun_empty_n", "kind": "nand2", "pins": {"A": "new:underrun_count_01", "B": "new:underrun_count_2x", "Y": "new:underrun_empty_n"}},
  {"name": "underrun_wait_n", "kind": "nand2", "pins": {"A": "new:underrun_count_12", "B": "new:underrun_wait", "Y": "new:underrun_wait_n"}},
