@@ -38,6 +38,10 @@ SIGNOFF_GRAPH := \
   check-scan-top-b:check-scan-pipe-b \
   check-layout-pipe-b:check-scan-top-b \
   check-layout-top-b:check-layout-pipe-b \
+  check-flat-timing-b:stepping-b \
+  check-fourstate-b:signoff-pipe-b \
+  check-latency-b:check-fourstate-b \
+  check-stepb-rtl-broken:check-latency-b \
   handoff:check-layout-top-b \
   signoff-pipe-b:stepping-b \
   signoff-top-b:signoff-pipe-b \
@@ -50,7 +54,8 @@ comma := ,
 
 .PHONY: signoff signoff-steps signoff-steps-list signoff-pipe signoff-top signoff-pipe-b signoff-top-b \
   signoff-pipe-release signoff-top-release signoff-pipe-b-release signoff-top-b-release \
-  check-scan-pipe-b check-scan-top-b check-layout-pipe-b check-layout-top-b
+  check-scan-pipe-b check-scan-top-b check-layout-pipe-b check-layout-top-b \
+  check-flat-timing-b check-fourstate-b check-latency-b check-stepb-rtl-broken
 
 signoff:
 	@rm -rf $(SIGNOFF_STEP_DIR)
@@ -117,7 +122,8 @@ signoff-top-b-release:
 	signoff run -j $(SIGNOFF_CORES) signoff/pawpaw_scl_b.toml --release --out build/signoff_top_b_release
 
 # STEPPING B'S OWN CHECKS
-# The scan flush and the layout checks of stepping A, on stepping B's netlists and layouts.
+# The scan flush, the layout checks and flat timing of stepping A, on stepping B's netlists and
+# layouts, and the four-state and latency checks on the patched sources.
 check-scan-pipe-b:
 	$(MAKE) --no-print-directory check-scan-pipe SCAN_PIPE_NETLIST=$(PIPE_B_BUILD)/6_final.v SCAN_BUILD=build/scan_b
 
@@ -132,3 +138,39 @@ check-layout-pipe-b:
 check-layout-top-b:
 	$(MAKE) --no-print-directory check-layout-top LAYOUT_TOP_GDS=$(TOP_B_BUILD)/6_final.gds \
 	  LAYOUT_TOP_ODB=$(TOP_B_BUILD)/6_final.odb LAYOUT_BUILD=$(CURDIR)/build/layout_b
+
+check-flat-timing-b:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(TOP_B_BUILD)/6_final.v \
+	  FLAT_TOP_SPEF=$(TOP_B_BUILD)/6_final.spef FLAT_PIPE_NETLIST=$(PIPE_B_BUILD)/6_final.v \
+	  FLAT_PIPE_SPEF=$(PIPE_B_BUILD)/6_final.spef FLAT_REPORTS=build/flat_timing_b
+
+# The patched sources are not made here: make stepb-source, run by stepb-synth-pipe in the step
+# signoff-pipe-b, writes them, and a second copy of it running beside another would share its
+# patching folder.
+check-fourstate-b:
+	bash tests/fourstate/run.sh $(CHECKS_BUILD)/fourstate_b $(STEPB_RTL)
+
+# ERROR[8] is stepping B's underrun flag, which the source's stop after each case sets.
+check-latency-b:
+	bash tests/latency/run.sh $(CHECKS_BUILD)/latency_b $(STEPB_RTL) +underrun_flag
+
+# Both checks must fail on a source folder that does not exist and on one without the register file.
+STEPB_RTL_BROKEN := $(CHECKS_BUILD)/stepb_rtl_broken
+
+check-stepb-rtl-broken:
+	rm -rf $(STEPB_RTL_BROKEN)
+	mkdir -p $(STEPB_RTL_BROKEN)/partial
+	cp $(STEPB_RTL)/*.v $(STEPB_RTL_BROKEN)/partial/
+	rm $(STEPB_RTL_BROKEN)/partial/scl_regs.v
+	@failed=0; \
+	for check in fourstate latency; do \
+	  for case in absent partial; do \
+	    bash tests/$$check/run.sh $(STEPB_RTL_BROKEN)/$${check}_$$case $(STEPB_RTL_BROKEN)/$$case \
+	      > $(STEPB_RTL_BROKEN)/$${check}_$$case.log 2>&1; status=$$?; \
+	    verdict=$$(grep -m1 -E '^(FOURSTATE|LATENCY) (PASS|FAIL)' $(STEPB_RTL_BROKEN)/$${check}_$$case.log); \
+	    if [ $$status -ne 1 ] || ! echo "$$verdict" | grep -q ' FAIL '; then \
+	      echo "check-stepb-rtl-broken: $$check on the $$case folder exited $$status: $$verdict"; failed=1; \
+	    else echo "check-stepb-rtl-broken: $$check on the $$case folder failed as it must: $$verdict"; fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]

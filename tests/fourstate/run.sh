@@ -10,6 +10,11 @@ CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CPUS=${CHECK_CPUS:-0-3}
 
 mkdir -p "$OUT"
+echo "rtl $RTL"
+if ! compgen -G "$RTL/*.v" > /dev/null; then
+  echo "FOURSTATE FAIL (no Verilog file in $RTL)"
+  exit 1
+fi
 rm -f "$OUT/fourstate.log"
 
 # CLOCK GATE CELL
