@@ -4,8 +4,8 @@ import sys
 
 import klayout.db as db
 
-# Writes unchanged.gds (the source read and written back) and moved.gds (one standard cell
-# instance moved by one site). Without a source, the source is case.gds: a few of the kit's cells
+# Writes unchanged.gds (the source read and written back), metal.gds (one Metal2 box added) and
+# moved.gds (one standard cell instance moved by one site). Without a source, the source is case.gds: a few of the kit's cells
 # placed in one row, read from the kit at run time.
 KIT_CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
 CASE_CELLS = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_dfrbp_1", "sg13g2_xor2_1"]
@@ -43,6 +43,10 @@ def main():
     layout.read(source)
     top = layout.top_cells()[0]
     layout.write(os.path.join(folder, "unchanged.gds"))
+
+    extra = top.shapes(layout.layer(10, 0)).insert(db.Box(0, 0, int(round(2 / layout.dbu)), int(round(0.2 / layout.dbu))))
+    layout.write(os.path.join(folder, "metal.gds"))
+    top.shapes(layout.layer(10, 0)).erase(extra)
 
     moved = None
     for instance in top.each_inst():
