@@ -34,6 +34,7 @@ SIGNOFF_GRAPH := \
   stepping-b:top-final \
   check-xor-pipe:stepping-b \
   check-xor-top:check-xor-pipe \
+  check-xor-nets-broken:check-xor-top \
   check-scan-pipe-b:check-xor-top,check-eco-timing-broken \
   check-scan-top-b:check-scan-pipe-b \
   check-layout-pipe-b:check-scan-top-b \
