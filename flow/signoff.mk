@@ -156,6 +156,8 @@ check-latency-b:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency_b $(STEPB_RTL) +underrun_flag
 
 # Both checks must fail on a source folder that does not exist and on one without the register file.
+# The latency check must also fail on the patched sources without +underrun_flag, on the flag that
+# only stepping B's register file has, which shows that those sources were the ones built.
 STEPB_RTL_BROKEN := $(CHECKS_BUILD)/stepb_rtl_broken
 
 check-stepb-rtl-broken:
@@ -174,4 +176,9 @@ check-stepb-rtl-broken:
 	    else echo "check-stepb-rtl-broken: $$check on the $$case folder failed as it must: $$verdict"; fi; \
 	  done; \
 	done; \
+	bash tests/latency/run.sh $(STEPB_RTL_BROKEN)/latency_flag $(STEPB_RTL) > $(STEPB_RTL_BROKEN)/latency_flag.log 2>&1; \
+	status=$$?; flag=$$(grep -m1 'ERROR reads 0x00000100' $(STEPB_RTL_BROKEN)/latency_flag.log); \
+	if [ $$status -ne 1 ] || [ -z "$$flag" ]; then \
+	  echo "check-stepb-rtl-broken: latency without +underrun_flag exited $$status without the flag"; failed=1; \
+	else echo "check-stepb-rtl-broken: latency without +underrun_flag failed as it must: $$flag"; fi; \
 	[ $$failed -eq 0 ]
