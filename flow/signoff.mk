@@ -43,6 +43,7 @@ SIGNOFF_GRAPH := \
   check-fourstate-b:signoff-pipe-b \
   check-latency-b:check-fourstate-b \
   check-stepb-rtl-broken:check-latency-b \
+  check-eco-proofs:check-stepb-rtl-broken \
   handoff:check-layout-top-b \
   signoff-pipe-b:stepping-b \
   signoff-top-b:signoff-pipe-b \
@@ -56,7 +57,7 @@ comma := ,
 .PHONY: signoff signoff-steps signoff-steps-list signoff-pipe signoff-top signoff-pipe-b signoff-top-b \
   signoff-pipe-release signoff-top-release signoff-pipe-b-release signoff-top-b-release \
   check-scan-pipe-b check-scan-top-b check-layout-pipe-b check-layout-top-b \
-  check-flat-timing-b check-fourstate-b check-latency-b check-stepb-rtl-broken
+  check-flat-timing-b check-fourstate-b check-latency-b check-stepb-rtl-broken check-eco-proofs
 
 signoff:
 	@rm -rf $(SIGNOFF_STEP_DIR)
@@ -151,13 +152,12 @@ check-flat-timing-b:
 check-fourstate-b:
 	bash tests/fourstate/run.sh $(CHECKS_BUILD)/fourstate_b $(STEPB_RTL)
 
-# ERROR[8] is stepping B's underrun flag, which the source's stop after each case sets.
+# ERROR must read 0 after every case here too, so a stop of the source after a case's last frame
+# must leave stepping B's underrun flag clear.
 check-latency-b:
-	bash tests/latency/run.sh $(CHECKS_BUILD)/latency_b $(STEPB_RTL) +underrun_flag
+	bash tests/latency/run.sh $(CHECKS_BUILD)/latency_b $(STEPB_RTL)
 
 # Both checks must fail on a source folder that does not exist and on one without the register file.
-# The latency check must also fail on the patched sources without +underrun_flag, on the flag that
-# only stepping B's register file has, which shows that those sources were the ones built.
 STEPB_RTL_BROKEN := $(CHECKS_BUILD)/stepb_rtl_broken
 
 check-stepb-rtl-broken:
@@ -176,9 +176,11 @@ check-stepb-rtl-broken:
 	    else echo "check-stepb-rtl-broken: $$check on the $$case folder failed as it must: $$verdict"; fi; \
 	  done; \
 	done; \
-	bash tests/latency/run.sh $(STEPB_RTL_BROKEN)/latency_flag $(STEPB_RTL) > $(STEPB_RTL_BROKEN)/latency_flag.log 2>&1; \
-	status=$$?; flag=$$(grep -m1 'ERROR reads 0x00000100' $(STEPB_RTL_BROKEN)/latency_flag.log); \
-	if [ $$status -ne 1 ] || [ -z "$$flag" ]; then \
-	  echo "check-stepb-rtl-broken: latency without +underrun_flag exited $$status without the flag"; failed=1; \
-	else echo "check-stepb-rtl-broken: latency without +underrun_flag failed as it must: $$flag"; fi; \
 	[ $$failed -eq 0 ]
+
+# The gate-level changes against the patched RTL, the flag's cycle rules, their broken cases, and
+# the patches on a renamed copy of stepping A. The patched sources are taken as signoff-pipe-b
+# made them, for the reason above.
+check-eco-proofs:
+	$(MAKE) --no-print-directory -o stepb-source -o $(PIPE_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.odb \
+	  eco-check eco-check-broken flag-rules flag-rules-broken check-eco-renamed

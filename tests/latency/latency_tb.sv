@@ -370,7 +370,6 @@ module latency_tb;
 
   // CASES
   int total_lines = 0;
-  logic [31:0] error_mask = 32'hFFFF_FFFF;
 
   task automatic run_case(string name, int src_width, int src_height, int dst_width, int dst_height,
                           int h_step, int h_start, int frame_count);
@@ -431,10 +430,8 @@ module latency_tb;
     if (output_line < total_lines) fail($sformatf("case %s gave %0d of %0d lines", name, output_line - first_line, total_lines - first_line));
 
     // A dropped beat or a seam fault would leave the frames unlike the ones assumed here.
-    // Stepping B's ERROR[8] is the sticky underrun flag, which the drain after a case's last frame
-    // sets as the interface document's stepping B section states, so +underrun_flag leaves it out.
     apb_access(1'b0, ADDR_ERROR, 32'd0, error_flags);
-    if ((error_flags & error_mask) != 32'd0) fail($sformatf("case %s: ERROR reads 0x%08h", name, error_flags));
+    if (error_flags != 32'd0) fail($sformatf("case %s: ERROR reads 0x%08h", name, error_flags));
     apb_write(ADDR_ERROR, error_flags);
 
     $display("case %-14s %4dx%-4d -> %4dx%-4d step 0x%05h start 0x%04h  left %0d..%0d (%0d reads)  right %0d..%0d (%0d reads)",
@@ -455,7 +452,6 @@ module latency_tb;
     int pairs = 0;
 
     void'($value$plusargs("bound=%d", bound));
-    if ($test$plusargs("underrun_flag")) error_mask = 32'hFFFF_FEFF;
     htaps = $bits(dut.u_pipe_left.cw_data) / 8;
     tap_offset = (htaps == 4) ? 1 : 2;
     $display("HTAPS %0d, bound %0d cycles", htaps, bound);
