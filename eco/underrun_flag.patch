@@ -1,6 +1,40 @@
+--- a/rtl/pawpaw_scl.v
++++ b/rtl/pawpaw_scl.v
+@@ -104,6 +104,7 @@
+   wire        take_sof;
+   wire [3:0]  input_error;
+   wire        write_active;
++  wire        buffers_empty;
+   wire        wr_valid_left;
+   wire        wr_guard_left;
+   wire        wr_eol_left;
+@@ -132,6 +133,7 @@
+     .take_sof        (take_sof),
+     .error_pulse     (input_error),
+     .write_active    (write_active),
++    .buffers_empty   (buffers_empty),
+     .wr_valid_left   (wr_valid_left),
+     .wr_guard_left   (wr_guard_left),
+     .wr_eol_left     (wr_eol_left),
+@@ -215,6 +217,7 @@
+     .input_error        (input_error),
+     .write_active       (write_active),
+     .input_idle         (input_idle),
++    .input_drained      (buffers_empty),
+     .enable             (enable),
+     .src_half           (src_half),
+     .src_height         (src_height),
 --- a/rtl/scl_regs.v
 +++ b/rtl/scl_regs.v
-@@ -276,6 +276,7 @@
+@@ -22,6 +22,7 @@
+   input  wire [3:0]           input_error,
+   input  wire                 write_active,
+   input  wire                 input_idle,
++  input  wire                 input_drained,   // write buffers empty and every credit back
+   output reg                  enable,
+   output wire [9:0]           src_half,
+   output reg  [11:0]          src_height,
+@@ -276,6 +277,7 @@
    reg       starve_left;
    reg       starve_right;
    reg       starve_live;
@@ -8,23 +42,30 @@
  
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -301,6 +302,15 @@
+@@ -301,6 +303,22 @@
      end
    end
  
 +  // UNDERRUN FLAG
-+  // A set wins over a clear in the same cycle, as for the other error bits.
++  // A reader that waits while nothing accepted is still on its way to the stores waits for a
++  // beat that the source has not sent. An idle input took no beat in the cycle before, so the
++  // port register is empty too. The pipes' own starvation terms are taken, a cycle ahead of
++  // starve_left and starve_right, so that a row which has just drained never counts: its last
++  // credit comes back in the cycle in which the pipe's term falls. A set wins over a clear in
++  // the same cycle, as for the other error bits.
++  wire fetch_starved = (st_starve_left | st_starve_right) & write_active & input_idle & input_drained;
++
 +  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)
 +      underrun <= 1'b0;
 +    else
-+      underrun <= starve_live | (underrun & ~(error_write & wdata[8]));
++      underrun <= fetch_starved | (underrun & ~(error_write & wdata[8]));
 +  end
 +
    // READ MUX
    reg [31:0] read_value;
  
-@@ -316,7 +326,7 @@
+@@ -316,7 +334,7 @@
        V_START:   read_value = {16'd0, v_start};
        STATUS:    read_value = {23'd0, starve_live, 2'd0, swap_armed, cw_valid, pending_valid,
                                 read_active, write_active, coef_set};
@@ -33,6 +74,42 @@
        COEF_HIGH: read_value = coef_high_read;
        default:   read_value = 32'd0;
      endcase
+--- a/rtl/scl_split.v
++++ b/rtl/scl_split.v
+@@ -21,6 +21,7 @@
+   output wire         take_sof,        // pending set capture
+   output reg  [3:0]   error_pulse,
+   output reg          write_active,
++  output wire         buffers_empty,   // both buffers empty, every credit back
+ 
+   // LEFT PIPE WRITES
+   output wire         wr_valid_left,
+@@ -115,6 +116,7 @@
+   wire [1:0] credit_return = {wr_credit_right, wr_credit_left};
+ 
+   wire [1:0] fits;
++  wire [1:0] side_empty;
+   wire [1:0] wr_valid;
+   wire [1:0] wr_guard;
+   wire [1:0] wr_eol;
+@@ -144,6 +146,9 @@
+ 
+       assign fits[side] = ({1'b0, count_next} + bound) <= DEPTH;
+ 
++      // Credits never exceed CREDITS (4), so bit 2 alone marks every credit back.
++      assign side_empty[side] = (count == 3'd0) & credits[2];
++
+       // BUFFER WRITE
+       integer i;
+       always @(posedge clk) begin
+@@ -235,6 +240,7 @@
+     end
+   end
+ 
++  assign buffers_empty = &side_empty;
+   assign wr_valid_left = wr_valid[0];
+   assign wr_guard_left = wr_guard[0];
+   assign wr_eol_left = wr_eol[0];
 --- a/model/scaler.py
 +++ b/model/scaler.py
 @@ -266,3 +266,32 @@
@@ -136,7 +213,7 @@
        default:    fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -69,3 +70,380 @@
+@@ -69,3 +70,391 @@
      expect_errors("rounding");
    endtask
  
@@ -184,8 +261,8 @@
 +    source_queue[index].gap = cycles;
 +  endtask
 +
-+  // The port has shown every line before this one of the frame and no beat of it, so the pipes
-+  // wait between lines for the rows of this line.
++  // The port has shown every line of the frame before this one and no beat of it. While the
++  // line's last row is not yet written, the pipes are then between lines and wait for it.
 +  function automatic bit output_waits_at(int frame, int line);
 +    return output_queue.size() != 0 && output_queue[0].number == frame && out_line == line && out_beat == 0;
 +  endfunction
@@ -199,14 +276,16 @@
 +    return 1'b0;
 +  endfunction
 +
-+  // idle input cycles with vin_ready high, inside input frames and in the current idle span
++  // idle input cycles inside input frames, and the longest idle span with vin_ready high
 +  longint idle_in_frame_cycles = 0;
 +  int     idle_span_ready = 0;
++  int     longest_ready_span = 0;
 +
 +  always @(posedge clk) begin : idle_monitor
 +    if (!vin_valid && input_frame != null) idle_in_frame_cycles++;
 +    if (vin_valid) idle_span_ready = 0;
 +    else if (vin_ready) idle_span_ready++;
++    if (idle_span_ready > longest_ready_span) longest_ready_span = idle_span_ready;
 +  end
 +
 +  // Frames at full rate with a blanking before each later frame and after the last. Each frame's
@@ -243,6 +322,7 @@
 +    min_pixels += 2 * count * output_beats({s});
 +    waiting_ends = 0;
 +    needed_ends = 0;
++    longest_ready_span = 0;
 +    marks_done = 1'b0;
 +    idle_before = idle_in_frame_cycles;
 +
@@ -286,7 +366,7 @@
 +    wait_video_idle();
 +    expect_underrun(1'b0, $sformatf("%s: after the last blanking", name));
 +
-+    // the scenario itself
++    // the scenario
 +    if (needed_ends != count || (wait_required && waiting_ends != count))
 +      fail($sformatf("bench schedule: %s: of %0d frame ends, %0d found the port before line %0d and %0d waiting at it",
 +                     name, count, needed_ends, need, waiting_ends));
@@ -295,6 +375,8 @@
 +        fail($sformatf("bench schedule: %s: blanking %0d lasted %0d cycles", name, i, frame_start[i] - frame_end[i - 1]));
 +    if (idle_in_frame_cycles != idle_before)
 +      fail($sformatf("bench schedule: %s: %0d idle input cycles inside frames", name, idle_in_frame_cycles - idle_before));
++    if (longest_ready_span < blanking - 20)
++      fail($sformatf("bench schedule: %s: vin_ready high for only %0d cycles of a blanking", name, longest_ready_span));
 +    if (blank_polls < 3 * count) fail($sformatf("bench schedule: %s: only %0d ERROR polls in blanking", name, blank_polls));
 +    $display("underrun %s: %0d frames, blankings of %0d cycles and more, the port before line %0d at %0d frame ends and waiting at it at %0d, %0d ERROR polls (%0d in blanking), STATUS[8] read 1 in %0d of %0d blanking polls, ERROR[8] read 1 in %0d polls",
 +             name, count, blanking, need, needed_ends, waiting_ends, polls, blank_polls, starving_seen, status_polls, set_polls);
@@ -329,6 +411,7 @@
 +    wait_accepted(base + 1);
 +    while (input_frame != null && input_row <= row) @(posedge clk);
 +    waiting = output_waits_at(base, last_line);
++    longest_ready_span = 0;
 +
 +    polls = 0;
 +    in_frame_polls = 0;
@@ -358,8 +441,10 @@
 +    if (!waiting) fail($sformatf("bench schedule: %s: the port was not waiting at line %0d when row %0d ended", name, last_line, row));
 +    if (!output_done) fail($sformatf("bench schedule: %s: the frame's output did not end in the pause", name));
 +    if (in_frame_polls < 10) fail($sformatf("bench schedule: %s: STATUS[1] read 1 in only %0d polls of the pause", name, in_frame_polls));
-+    $display("underrun %s: pause of %0d cycles after row %0d, which only line %0d needs, %0d ERROR polls with STATUS[1] at 1 in %0d, output %s in the pause, ERROR[8] read 1 in %0d polls",
-+             name, pause, row, last_line, polls, in_frame_polls, output_done ? "ended" : "did not end", set_polls);
++    if (longest_ready_span < pause - 20)
++      fail($sformatf("bench schedule: %s: vin_ready high for only %0d cycles of the pause", name, longest_ready_span));
++    $display("underrun %s: pause of %0d cycles after row %0d, which only line %0d needs, %0d ERROR polls with STATUS[1] at 1 in %0d, output ended in the pause %0d, ERROR[8] read 1 in %0d polls",
++             name, pause, row, last_line, polls, in_frame_polls, output_done, set_polls);
 +  endtask
 +
 +  // The source stops before beat (row, beat) while the port waits at the line that needs the row
@@ -387,6 +472,7 @@
 +    wait_accepted(base + 1);
 +    while (input_frame != null && (input_row < row || (input_row == row && input_beat < beat))) @(posedge clk);
 +    stop_cycle = clk_cycle;
++    longest_ready_span = 0;
 +
 +    // the port has shown the lines before and then waits
 +    while (!output_waits_at(base, line) && clk_cycle - stop_cycle < pause / 2) @(posedge clk);
@@ -411,7 +497,9 @@
 +
 +    if (!waiting) fail($sformatf("bench schedule: %s: the port was not waiting at line %0d in the stop", name, line));
 +    if (starving_polls < 5) fail($sformatf("bench schedule: %s: STATUS[8] read 1 in only %0d polls of the stop", name, starving_polls));
-+    $display("underrun %s: stop of %0d cycles before row %0d beat %0d, port waiting at line %0d, STATUS[8] read 1 in %0d of %0d polls, ERROR[8] read 1 %0d",
++    if (longest_ready_span < pause - 20)
++      fail($sformatf("bench schedule: %s: vin_ready high for only %0d cycles of the stop", name, longest_ready_span));
++    $display("underrun %s: stop of %0d cycles before row %0d beat %0d, port waiting at line %0d, STATUS[8] read 1 in %0d of %0d polls, ERROR[8] seen set %0d",
 +             name, pause, row, beat, line, starving_polls, polls, seen);
 +    clear_underrun($sformatf("%s: cleared", name));
 +  endtask
