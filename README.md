@@ -107,7 +107,9 @@ stepb-synth-pipe stepb-synth-top` resynthesizes it, `make bench-stepb` and `make
 mutants-stepb` run its bench, and `make eco-check` proves each `eco/*.json`
 against the patched RTL. That last target reads stepping A's final netlists
 (`STEPA_PIPE_NETLIST`, `STEPA_TOP_NETLIST`, by default under `build/`) and is not
-part of CI.
+part of CI. `make check-underrun-broken`, also outside CI, runs the bench's underrun
+tests on two broken flags, one set by the pipes' starvation alone and one with its
+frame term inverted, and each must fail exactly the tests that it breaks.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, builds stepping B from them, and runs `signoff run` and
