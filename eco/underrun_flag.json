@@ -17,18 +17,17 @@
  {"name": "underrun_count_01", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[0].count[0]", "B": "q:u_split/pipe_buffer[0].count[1]", "Y": "new:underrun_count_01"}},
  {"name": "underrun_count_2x", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[0].count[2]", "B": "q:u_split/pipe_buffer[1].count[0]", "Y": "new:underrun_count_2x"}},
  {"name": "underrun_count_12", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[1].count[1]", "B": "q:u_split/pipe_buffer[1].count[2]", "Y": "new:underrun_count_12"}},
+ {"name": "underrun_credits", "kind": "nor2", "pins": {"A": "q:u_split/pipe_buffer[0].credits[2]", "B": "q:u_split/pipe_buffer[1].credits[2]", "Y": "new:underrun_credits"}},
  {"name": "underrun_calm_n", "kind": "nor2", "pins": {"A": "d:u_regs/starve_left", "B": "d:u_regs/starve_right", "Y": "new:underrun_calm_n"}},
- {"name": "underrun_wait", "kind": "inv", "pins": {"A": "new:underrun_calm_n", "Y": "new:underrun_wait"}},
- {"name": "underrun_empty_n", "kind": "nand2", "pins": {"A": "new:underrun_count_01", "B": "new:underrun_count_2x", "Y": "new:underrun_empty_n"}},
- {"name": "underrun_wait_n", "kind": "nand2", "pins": {"A": "new:underrun_count_12", "B": "new:underrun_wait", "Y": "new:underrun_wait_n"}},
- {"name": "underrun_credits_n", "kind": "nand2", "pins": {"A": "q:u_split/pipe_buffer[0].credits[2]", "B": "q:u_split/pipe_buffer[1].credits[2]", "Y": "new:underrun_credits_n"}},
+ {"name": "underrun_empty_a_n", "kind": "nand2", "pins": {"A": "new:underrun_count_01", "B": "new:underrun_count_2x", "Y": "new:underrun_empty_a_n"}},
+ {"name": "underrun_empty_b_n", "kind": "nand2", "pins": {"A": "new:underrun_count_12", "B": "new:underrun_credits", "Y": "new:underrun_empty_b_n"}},
  {"name": "underrun_frame_n", "kind": "nand2", "pins": {"A": "q:u_vin/input_idle", "B": "q:u_split/write_active", "Y": "new:underrun_frame_n"}},
- {"name": "underrun_drained", "kind": "nor2", "pins": {"A": "new:underrun_empty_n", "B": "new:underrun_wait_n", "Y": "new:underrun_drained"}},
- {"name": "underrun_open", "kind": "nor2", "pins": {"A": "new:underrun_credits_n", "B": "new:underrun_frame_n", "Y": "new:underrun_open"}},
+ {"name": "underrun_drained", "kind": "nor2", "pins": {"A": "new:underrun_empty_a_n", "B": "new:underrun_empty_b_n", "Y": "new:underrun_drained"}},
+ {"name": "underrun_open", "kind": "nor2", "pins": {"A": "new:underrun_frame_n", "B": "new:underrun_calm_n", "Y": "new:underrun_open"}},
  {"name": "underrun_set", "kind": "mux2", "pins": {"A0": "tielo", "A1": "new:underrun_drained", "S": "new:underrun_open", "X": "new:underrun_set"}},
- {"name": "underrun_next", "kind": "mux2", "pins": {"A0": "new:underrun_set", "A1": "tiehi", "S": "new:underrun_hold", "X": "new:underrun_next"}},
- {"name": "underrun_flag", "kind": "flop", "pins": {"D": "new:underrun_next", "CLK": "clock:clk", "RESET_B": "clk_rst_n", "Q": "new:underrun_flag", "Q_N": "new:underrun_flag_n"}},
- {"name": "underrun_read", "kind": "mux2", "pins": {"A0": "d:u_regs/read_data[8]", "A1": "new:underrun_flag", "S": "new:underrun_select", "X": "new:underrun_read"}}
+ {"name": "underrun_next", "kind": "mux2", "pins": {"A0": "new:underrun_hold", "A1": "tiehi", "S": "new:underrun_set", "X": "new:underrun_next"}},
+ {"name": "underrun_flag", "kind": "flop", "pins": {"D": "new:underrun_next", "CLK": "clock:clk", "RESET_B": "clk_rst_n", "Q": "new:u_regs/underrun", "Q_N": "new:underrun_flag_n"}},
+ {"name": "underrun_read", "kind": "mux2", "pins": {"A0": "d:u_regs/read_data[8]", "A1": "new:u_regs/underrun", "S": "new:underrun_select", "X": "new:underrun_read"}}
  ],
  "reconnect": [
  {"pin": "d:u_regs/read_data[8]", "net": "new:underrun_read"}

@@ -604,7 +604,9 @@ proc apply_change {change chosen log_name} {
   set new_nets [dict create]
 
   # Outputs first, so that an output already on a net (a spare flop's Q in its scan chain)
-  # carries the patch's new net under its own name.
+  # carries the patch's new net. That net keeps its wires and loads and takes the patch's name,
+  # so that a flop's output can bear its RTL register's name (u_regs/underrun), by which the
+  # equivalence checks pair a spare flop with its register.
   foreach cell [dict get $change cells] {
     set inst [lindex [dict get $chosen [dict get $cell name]] 0]
     foreach pin [dict get $::patch_pins [dict get $cell kind] outputs] {
@@ -618,11 +620,18 @@ proc apply_change {change chosen log_name} {
       if {[dict exists $new_nets $net]} {
         patch_error "[dict get $change name]: $net has two drivers"
       }
+      set net_name [string range $net 4 end]
       if {[$iterm getNet] ne "NULL"} {
-        dict set new_nets $net [$iterm getNet]
+        set existing [$iterm getNet]
+        if {[$existing getName] ne $net_name} {
+          if {[$block findNet $net_name] ne "NULL"} {
+            patch_error "[dict get $change name]: a net $net_name exists already"
+          }
+          $existing rename $net_name
+        }
+        dict set new_nets $net $existing
         continue
       }
-      set net_name [string range $net 4 end]
       set created [odb::dbNet_create $block $net_name]
       if {$created eq "NULL"} {
         patch_error "[dict get $change name]: a net $net_name exists already"
@@ -709,7 +718,7 @@ proc snapshot_scan {} {
     if {![is_spare $inst] || [[$inst getMaster] getName] ne [dict get $::spare_masters flop]} continue
     foreach pin {CLK SCD SCE Q} {
       set net [[$inst findITerm $pin] getNet]
-      dict set pins [$inst getName]/$pin [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
+      dict set pins [$inst getName]/$pin [expr {$net eq "NULL" ? {NULL 0} : [list [$net getName] [$net getId]]}]
     }
   }
   return $pins
@@ -718,12 +727,13 @@ proc snapshot_scan {} {
 proc check_scan {before} {
   set faults {}
   set block [ord::get_db_block]
+  # A net is the same net by its id, since a patch may give a flop's output net a new name.
   dict for {pin old} $before {
     lassign [split $pin /] name mterm
     set net [[[$block findInst $name] findITerm $mterm] getNet]
-    set now [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
-    if {$now ne $old} {
-      lappend faults "spare flop pin $pin moved from $old to $now"
+    set now [expr {$net eq "NULL" ? {NULL 0} : [list [$net getName] [$net getId]]}]
+    if {[lindex $now 1] != [lindex $old 1]} {
+      lappend faults "spare flop pin $pin moved from [lindex $old 0] to [lindex $now 0]"
     }
     if {$mterm eq "CLK" && [clock_port [[$block findInst $name] findITerm CLK]] ne "clk"} {
       lappend faults "spare flop $name is no longer clocked from clk"

@@ -62,12 +62,13 @@ eco-check: stepb-source
 	$(ECO_PROVE) eco/phase_rounding.json $(ECO_PIPE_ARGS) --out $(STEPB_BUILD)/eco/phase_rounding
 	$(ECO_PROVE) eco/underrun_flag.json $(ECO_TOP_ARGS) --out $(STEPB_BUILD)/eco/underrun_flag
 
-# A rounding that wraps past phase 63, and a flag whose set any write of bit 8 blocks, must fail
-# the proof, and fail it as a proof. A generated name, a load query that finds fewer pins than it
+# A rounding that wraps past phase 63, a flag whose set any write of bit 8 blocks, and a flag that
+# reads the credit registers' flops as if they held the registers and not their complements must
+# fail the proof, and fail it as a proof. A generated name, a load query that finds fewer pins than it
 # expects and a register that is not there must each fail its name check.
 eco-check-broken: stepb-source
 	@mkdir -p $(STEPB_BUILD)/eco
-	@for case in phase_rounding_wraps:PIPE underrun_write_blocks_set:TOP; do \
+	@for case in phase_rounding_wraps:PIPE underrun_write_blocks_set:TOP underrun_credits_polarity:TOP; do \
 	  name=$${case%%:*}; \
 	  if [ $${case##*:} = PIPE ]; then args='$(ECO_PIPE_ARGS)'; else args='$(ECO_TOP_ARGS)'; fi; \
 	  eval $(ECO_PROVE) tests/cases/eco/$$name.json $$args --out $(STEPB_BUILD)/eco/broken_$$name \
@@ -76,7 +77,7 @@ eco-check-broken: stepb-source
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL the patch is not equivalent' $(STEPB_BUILD)/eco/broken_$$name.log; then \
 	    echo "eco-check-broken: $$name was not refused by the proof"; exit 1; fi; \
 	done; \
-	echo "eco-check-broken: both broken patches failed the proof, as they must"
+	echo "eco-check-broken: the three broken patches failed the proof, as they must"
 	@for case in generated_name:'FAIL u_coef/_39_ names a generated object' \
 	  loads_count:'FAIL loads of q:u_hacc/cur_pos' no_register:'FAIL register u_hacc/cur_pos'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \

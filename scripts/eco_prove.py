@@ -309,6 +309,37 @@ def expose_rtl(name, files, blackboxes, level, wires, out_dir, liberty, srams, c
     return ports
 
 
+# REGISTERS THAT RESET TO 1
+# The kit's flops all reset to 0, so synthesis keeps a register that resets to 1 inverted: its
+# flop's Q is the register's complement, and so is the flop's D against the register's next state.
+def reset_ones(files, blackboxes, level, out_dir, liberty, srams):
+    script = os.path.join(out_dir, "resets.ys")
+    with open(script, "w") as stream:
+        stream.write(f"read_liberty -lib {liberty}\n")
+        for sram in srams:
+            stream.write(f"read_liberty -lib {sram}\n")
+        for path in blackboxes:
+            stream.write(f"read_verilog -sv -lib {path}\n")
+        stream.write("read_verilog -sv " + " ".join(files) + "\n")
+        stream.write(f"hierarchy -top {level}\nproc\nflatten\nopt_clean\n")
+        stream.write(f"write_json {os.path.join(out_dir, 'resets.json')}\n")
+    run_yosys(script, os.path.join(out_dir, "resets.log"))
+    module = json.load(open(os.path.join(out_dir, "resets.json")))["modules"][level]
+    names = {}
+    for name, data in sorted(module["netnames"].items(), key=lambda item: item[1].get("hide_name", 0), reverse=True):
+        for index, bit in enumerate(data["bits"]):
+            names[bit] = (name, index + data.get("offset", 0))
+    ones = set()
+    for cell in module["cells"].values():
+        if cell["type"] not in ("$adff", "$adffe"):
+            continue
+        value = cell["parameters"]["ARST_VALUE"][::-1]
+        for index, bit in enumerate(cell["connections"]["Q"]):
+            if index < len(value) and value[index] == "1" and bit in names:
+                ones.add(names[bit])
+    return ones
+
+
 # Wires of the level that a black box drives, by the black box's output ports.
 def blackbox_outputs(level_file, blackbox_files):
     text = re.sub(r"//.*", "", open(level_file).read())
@@ -396,6 +427,15 @@ def main():
             continue
         moved[entry["pin"]] = (pins[pin], entry["net"], instance, cell, pin)
 
+    modules = arguments.modules.split()
+    blackboxes = arguments.blackboxes.split()
+    inverted = reset_ones([os.path.join(arguments.rtl_a, m + ".v") for m in modules],
+                          [os.path.join(arguments.rtl_a, m + ".v") for m in blackboxes], level,
+                          arguments.out, liberty, srams)
+
+    def stored_inverted(instance, cell):
+        return "rbp" in cell and register_of(instance) in inverted
+
     # A net's meaning in the RTL: a register's state, a register's next state, or a named wire.
     # A buffer passes its input's meaning on.
     def meaning_a(net):
@@ -405,11 +445,11 @@ def main():
             instance, cell, pin = drivers[net]
             register = register_of(instance)
             if register:
-                return ("state", register[0], register[1], pin == "Q_N")
+                return ("state", register[0], register[1], (pin == "Q_N") != stored_inverted(instance, cell))
         for old, new, instance, cell, pin in moved.values():
             if old == net and is_flop(cell) and pin == "D" and register_of(instance):
                 register = register_of(instance)
-                return ("next", register[0], register[1], False)
+                return ("next", register[0], register[1], stored_inverted(instance, cell))
         if ports.get(net) == "input":
             base, bit = split_bit(net)
             return ("wire", base, bit, False)
@@ -454,7 +494,7 @@ def main():
             targets[key] = (new, ("wire", base, bit, False))
         elif is_flop(cell) and pin == "D":
             register = register_of(instance)
-            targets[key] = (new, ("next", register[0], register[1], False))
+            targets[key] = (new, ("next", register[0], register[1], stored_inverted(instance, cell)))
         else:
             base, bit = split_bit(old)
             if base not in rtl_wires:
@@ -477,8 +517,6 @@ def main():
     stop_on_failures("the names")
 
     # RTL SIDES
-    modules = arguments.modules.split()
-    blackboxes = arguments.blackboxes.split()
     registers = {m[1] for m in inputs.values() if m[0] != "wire"} | {m[1] for n, m in targets.values() if m[0] != "wire"}
     wires_a = registers | {m[1] for m in inputs.values() if m[0] == "wire"}
     wires_b = registers | {m[1] for n, m in targets.values() if m[0] == "wire"}
