@@ -6,7 +6,8 @@ alone, by working concrete cases through it and recomputing its budgets. Finding
 R1 to R10 come from that review. A second review of the revised plan found five
 more cases, S1 to S5. The plan was then fixed as the table shows. Rows C1 to C3
 record the changes to the architecture made after the first synthesis, each with
-the plan's version, the case and the reason that the built design holds.
+the plan's version, the case and the reason that the built design holds. Row B1
+records a fault of stepping B found after release 1.0.
 
 The last column names the runs and checks that cover each row, and says so where
 nothing covers a row yet. Testbench runs are given by their name
@@ -230,3 +231,21 @@ pipe and the top (``make pipe-check``, ``make top-check``), which CI runs.
        route has no overflow.
      - bench at both levels (every run, unchanged results), ``make pipe-place``
        and the placement log (in CI)
+   * - B1
+     - Stepping B's ERROR[8] took STATUS[8]'s starvation term, which is 1
+       while the last rows of a line or frame drain from the write buffers
+       with ``vin_valid`` low. A source that pauses between frames set the
+       flag in its first healthy frame and again after every clear, so the
+       flag could not diagnose fetch starvation (the case of row S4).
+     - serious
+     - The flag sets only when a pipe's own starvation term is 1, the input
+       side is in a frame, the source was idle in the cycle before, and both
+       write buffers are empty with every credit back. A drained row's last
+       credit comes back in the cycle in which the pipe's term falls, so a
+       row that was accepted never sets it (Interface, Underrun flag). The
+       change is 26 spare gates and the spare flop at the top.
+     - ``registers`` with ``+then=underrun`` on stepping B: blanking after
+       every frame, a pause after a row that drains and a 2:1 downscale with
+       blanking must leave it 0, a stop in mid-row and a late row must set it
+       (the first three failed on the earlier patch), ``make
+       check-underrun-broken``, ``make flag-rules``, ``make check-latency-b``

@@ -178,9 +178,9 @@ check-stepb-rtl-broken:
 	done; \
 	[ $$failed -eq 0 ]
 
-# The gate-level changes against the patched RTL, the flag's cycle rules, their broken cases, and
-# the patches on a renamed copy of stepping A. The patched sources are taken as signoff-pipe-b
-# made them, for the reason above.
+# The gate-level changes against the patched RTL, the flag's cycle rules, their broken cases, the
+# patches on a renamed copy of stepping A, and the underrun tests on two broken flags. The patched
+# sources are taken as signoff-pipe-b made them, for the reason above.
 check-eco-proofs:
 	$(MAKE) --no-print-directory -o stepb-source -o $(PIPE_BUILD)/6_final.odb -o $(TOP_BUILD)/6_final.odb \
-	  eco-check eco-check-broken flag-rules flag-rules-broken check-eco-renamed
+	  eco-check eco-check-broken flag-rules flag-rules-broken check-eco-renamed check-underrun-broken
