@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 CHECKS_BUILD := $(CURDIR)/build/checks
 
-.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken
+.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-area-stage check-area-stage-broken \
+  check-emit-select check-emit-select-broken
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -20,3 +21,27 @@ check-seam-go-broken:
 	bash tests/seam_go/run.sh $(CHECKS_BUILD)/seam_go_broken tests/cases/seam_go/quiet_after_start_only.sed \
 	  > $(CHECKS_BUILD)/seam_go_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/seam_go_broken.log; \
 	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/seam_go_broken.log
+
+# PIPE AREA BITS PROOF
+# At every line start, area_stage equals the area bits that a register loaded in every cycle but
+# FOLD holds, so taking them outside FOLD changes nothing. The case lets go fire in FOLD.
+check-area-stage:
+	bash tests/area_stage/run.sh $(CHECKS_BUILD)/area_stage
+
+check-area-stage-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/area_stage/run.sh $(CHECKS_BUILD)/area_stage_broken tests/cases/area_stage/go_in_fold.sed \
+	  > $(CHECKS_BUILD)/area_stage_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/area_stage_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/area_stage_broken.log
+
+# PIPE TAP SELECT PROOF
+# Tap 1's select is never 4 or more in a cycle with emit, with h_last held while the accumulator
+# is busy. The case builds the select from the next output's window, and its base case must fail.
+check-emit-select:
+	bash tests/emit_select/run.sh $(CHECKS_BUILD)/emit_select
+
+check-emit-select-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/emit_select/run.sh $(CHECKS_BUILD)/emit_select_broken tests/cases/emit_select/select_from_next_window.sed \
+	  > $(CHECKS_BUILD)/emit_select_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/emit_select_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL for basecase" $(CHECKS_BUILD)/emit_select_broken.log

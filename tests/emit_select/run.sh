@@ -1,0 +1,35 @@
+#!/bin/bash
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=$1
+EDIT=${2:-}
+
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+# DESIGN UNDER PROOF
+# A case edits a copy of the horizontal accumulator, and the edit must change exactly one line.
+cp "$ROOT/rtl/scl_hacc.v" "$OUT/"
+if [ -n "$EDIT" ]; then
+  sed -i -f "$EDIT" "$OUT/scl_hacc.v"
+  changed=$(diff "$ROOT/rtl/scl_hacc.v" "$OUT/scl_hacc.v" | grep -c '^>')
+  if [ "$changed" -ne 1 ]; then
+    echo "SELECT PROOF FAIL: $EDIT changed $changed lines of scl_hacc, 1 expected"
+    exit 1
+  fi
+  diff "$ROOT/rtl/scl_hacc.v" "$OUT/scl_hacc.v" | grep '^[<>]'
+fi
+
+# PROOF
+cp "$ROOT/tests/emit_select/invariant.sby" "$ROOT/tests/emit_select/invariant.sv" "$OUT/"
+cd "$OUT"
+timeout 600 sby -f -d proof invariant.sby > sby.log 2>&1
+status=$?
+grep -E "summary|Assert failed|counterexample" sby.log | tail -6
+if [ $status -eq 0 ] && grep -q "DONE (PASS" sby.log; then
+  echo "SELECT PROOF PASS: bit 5 of emit_select is 0 whenever emit is 1"
+  exit 0
+fi
+echo "SELECT PROOF FAIL (status $status, see $OUT/sby.log)"
+exit 1
