@@ -2,7 +2,7 @@
 CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-area-stage check-area-stage-broken \
-  check-emit-select check-emit-select-broken
+  check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -45,3 +45,15 @@ check-emit-select-broken:
 	bash tests/emit_select/run.sh $(CHECKS_BUILD)/emit_select_broken tests/cases/emit_select/select_from_next_window.sed \
 	  > $(CHECKS_BUILD)/emit_select_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/emit_select_broken.log; \
 	  test $$status -eq 1 && grep -q "returned FAIL for basecase" $(CHECKS_BUILD)/emit_select_broken.log
+
+# READ-SIDE VALID RESET PROOF
+# The read gate is open during reset, so a reset held over a clk edge clears valid_transport
+# through valid_capture even without its own reset. The case drops valid_capture's reset.
+check-valid-reset:
+	bash tests/valid_reset/run.sh $(CHECKS_BUILD)/valid_reset
+
+check-valid-reset-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/valid_reset/run.sh $(CHECKS_BUILD)/valid_reset_broken tests/cases/valid_reset/capture_not_reset.sed \
+	  > $(CHECKS_BUILD)/valid_reset_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/valid_reset_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/valid_reset_broken.log

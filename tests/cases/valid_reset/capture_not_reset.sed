@@ -1,0 +1,1 @@
+/^      valid_capture <= 1'b0;$/d
