@@ -1912,6 +1912,7 @@ module pawpaw_scl_tb;
     expect_errors("resets");
 
     test_mode_reset();
+    test_mode_stores();
     if (ready_releases_checked < 5)
       fail($sformatf("vin_ready checked after only %0d rst_n releases", ready_releases_checked));
   endtask
@@ -1945,6 +1946,91 @@ module pawpaw_scl_tb;
     // back to functional operation through a full reset
     #(clk_period / 4.0);
     assert_resets(1'b1, 1'b1);
+    first_access_after_reset();
+    check_reset_values();
+  endtask
+
+  // SRAMS IN TEST MODE
+  // test_mode disables the SRAMs, and a disabled macro keeps its last read word at its output.
+  // After a flat frame every line store and the coefficient store give out words of that frame,
+  // so a frame sent in test mode must come out flat whatever its own pixels are.
+  bit     flat_watch = 1'b0;
+  int     flat_beats = 0;
+  int     flat_mismatches = 0;
+  pixel_t flat_value;
+
+  always @(posedge clk) begin : flat_output
+    if (flat_watch && rst_n && vout_valid && vout_ready) begin
+      if (flat_beats == 0) flat_value = vout_left;
+      if (vout_left !== flat_value || vout_right !== flat_value) begin
+        if (flat_mismatches == 0)
+          $display("%t test-mode frame beat %0d: left %h right %h, first beat %h", $realtime, flat_beats,
+                   vout_left, vout_right, flat_value);
+        flat_mismatches++;
+      end
+      flat_beats++;
+    end
+  end
+
+  task automatic send_flat_frame(settings_t s, pixel_t value);
+    pixel_t row[];
+    int width;
+    width = int'(s.src_width);
+    row = new[width];
+    foreach (row[x]) row[x] = value;
+    for (int y = 0; y < int'(s.src_height); y++)
+      push_row(row, width / 2, (y == 0) ? 0 : -1, width / 2 - 1, width / 2 - 1);
+  endtask
+
+  task automatic test_mode_stores();
+    settings_t s;
+    pixel_t level_functional;
+    pixel_t level_test;
+    int expected_beats;
+    int cycles;
+
+    s = make_settings(32, 8, 48, 12);
+    expected_beats = output_beats({s});
+    level_functional = {10'(256 + random_below(256)), 10'(256 + random_below(256)), 10'(256 + random_below(256))};
+    level_test = {10'(640 + random_below(256)), 10'(640 + random_below(256)), 10'(640 + random_below(256))};
+
+    // flat frame in functional operation, checked against the model
+    prepare_coefficients(COEF_SMOOTH);
+    program_settings(s);
+    send_flat_frame(s, level_functional);
+    wait_video_idle();
+
+    // flat frame of another level in test mode
+    checks_armed = 1'b0;
+    flat_beats = 0;
+    flat_mismatches = 0;
+    flat_watch = 1'b1;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    test_mode = 1'b1;
+    send_flat_frame(s, level_test);
+    cycles = 0;
+    while (flat_beats < expected_beats && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    wait_clk(40);
+    flat_watch = 1'b0;
+    #(clk_period / 4.0);
+    test_mode = 1'b0;
+
+    $display("test mode: %0d of %0d beats of a flat frame out with the SRAMs disabled, %0d differ from the first (%h)",
+             flat_beats, expected_beats, flat_mismatches, flat_value);
+    if (flat_beats != expected_beats)
+      fail($sformatf("test mode: %0d beats out of a frame of %0d", flat_beats, expected_beats));
+    if (flat_mismatches != 0)
+      fail($sformatf("test mode: %0d beats differ from the first although every SRAM holds its last word",
+                     flat_mismatches));
+
+    // back to functional operation through a full reset
+    #(clk_period / 4.0);
+    assert_resets(1'b1, 1'b1);
+    checks_armed = 1'b1;
     first_access_after_reset();
     check_reset_values();
   endtask
