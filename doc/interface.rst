@@ -624,6 +624,9 @@ mode both clocks run at 40 ns. ``test_mode`` high bypasses both reset
 synchronizers and disables the SRAMs, and ``scan_en`` high shifts the chains and
 opens all clock gates. No chain mixes clocks. With ``test_mode`` high,
 ``vin_ready`` goes high at the first rising ``clk`` edge after ``rst_n`` rises.
+A disabled SRAM keeps its last read word at its output. A frame sent with
+``test_mode`` high is therefore computed from the line-store and coefficient words
+last read before, whatever its own pixels are.
 
 .. list-table::
    :header-rows: 1
