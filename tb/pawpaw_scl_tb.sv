@@ -1952,8 +1952,9 @@ module pawpaw_scl_tb;
 
   // SRAMS IN TEST MODE
   // test_mode disables the SRAMs, and a disabled macro keeps its last read word at its output.
-  // After a flat frame every line store and the coefficient store give out words of that frame,
-  // so a frame sent in test mode must come out flat whatever its own pixels are.
+  // After a flat frame every line store gives out words of that frame and the coefficient store
+  // a word of the smooth set, whose taps sum to 64. A frame sent in test mode must therefore
+  // come out at the earlier frame's level whatever its own pixels are.
   bit     flat_watch = 1'b0;
   int     flat_beats = 0;
   int     flat_mismatches = 0;
@@ -1961,10 +1962,9 @@ module pawpaw_scl_tb;
 
   always @(posedge clk) begin : flat_output
     if (flat_watch && rst_n && vout_valid && vout_ready) begin
-      if (flat_beats == 0) flat_value = vout_left;
       if (vout_left !== flat_value || vout_right !== flat_value) begin
         if (flat_mismatches == 0)
-          $display("%t test-mode frame beat %0d: left %h right %h, first beat %h", $realtime, flat_beats,
+          $display("%t test-mode frame beat %0d: left %h right %h, expected %h", $realtime, flat_beats,
                    vout_left, vout_right, flat_value);
         flat_mismatches++;
       end
@@ -2002,6 +2002,7 @@ module pawpaw_scl_tb;
 
     // flat frame of another level in test mode
     checks_armed = 1'b0;
+    flat_value = level_functional;
     flat_beats = 0;
     flat_mismatches = 0;
     flat_watch = 1'b1;
@@ -2019,12 +2020,12 @@ module pawpaw_scl_tb;
     #(clk_period / 4.0);
     test_mode = 1'b0;
 
-    $display("test mode: %0d of %0d beats of a flat frame out with the SRAMs disabled, %0d differ from the first (%h)",
+    $display("test mode: %0d of %0d beats of a flat frame out with the SRAMs disabled, %0d not at the earlier level %h",
              flat_beats, expected_beats, flat_mismatches, flat_value);
     if (flat_beats != expected_beats)
       fail($sformatf("test mode: %0d beats out of a frame of %0d", flat_beats, expected_beats));
     if (flat_mismatches != 0)
-      fail($sformatf("test mode: %0d beats differ from the first although every SRAM holds its last word",
+      fail($sformatf("test mode: %0d beats not at the earlier frame's level although every SRAM holds its last word",
                      flat_mismatches));
 
     // back to functional operation through a full reset
