@@ -27,10 +27,17 @@ Steppings
      - A metal-only change of stepping A: phase rounding in both pipes and the
        sticky underrun flag ERROR[8] (Pawpaw-SCL interface document, Stepping
        B). The changes are built from spare cells already placed in stepping
-       A (19 cells a pipe, 18 at the top, including one spare flop), with
+       A (19 cells a pipe, 27 at the top, including one spare flop), with
        metal and via changes only. No cell is added, removed, moved or
        resized, and the layers from Activ through Cont are equal to stepping
        A's (base-layer XOR empty at both levels).
+
+Stepping B changes nine masks at both levels: Metal1 to Metal5 and Via1 to
+Via4. TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer from Activ through
+Cont are stepping A's. Besides the nets of the changes, the router moved the
+wires of 28 nets in the pipe and 27 at the top (the top's count includes both
+pipes), nets beside the changed ones and parts of clock trunks, with their pins
+unchanged.
 
 What differs at the boundary: nothing in the pins, the outline, the abstract
 or the supply hookup. The timing views differ only where the changed nets
@@ -310,7 +317,8 @@ repository. Each folder holds the files below for ``pawpaw_scl`` and for
      - every spare cluster with its cells, positions and tie state, and in
        stepping B the change that uses each spare
    * - base-layer XOR
-     - stepping B only: the comparison with stepping A from Activ through Cont
+     - stepping B only: the comparison with stepping A from Activ through Cont,
+       the metal and via masks that differ, and the nets whose wires differ
 
 Not signed off, or signed off with a thin margin
 ------------------------------------------------

@@ -155,13 +155,14 @@ folder.
      - PASS: setup +0.031 ns (slow), hold +0.025 ns (fast); shift setup
        +26.823 ns, hold +0.025 ns; no unconstrained endpoint
    * - ``check-fourstate-b``
-     - FOURSTATE PASS, 0 unknown values, 1,536 of 1,536 output beats (release
-       1.0's stepping B files; the check reads the patched RTL only)
+     - FOURSTATE PASS, 0 unknown values, 1,536 of 1,536 output beats
    * - ``check-latency-b``
      - LATENCY PASS, worst 11 cycles, ERROR 0 after all 13 cases
    * - ``check-stepb-rtl-broken``
      - both checks fail on a missing source folder and on one without
        ``scl_regs.v``
+   * - ``check-scan-top-b``, ``check-layout-top-b``
+     - SCAN FLUSH PASS, 11 chains through both pipes; layout checks pass
 
 The base-layer XOR now also lists the metal and via masks that differ, and the
 routing of every net of both final databases is compared
