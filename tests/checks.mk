@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 CHECKS_BUILD := $(CURDIR)/build/checks
 
-.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken
+.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -20,3 +20,16 @@ check-seam-go-broken:
 	bash tests/seam_go/run.sh $(CHECKS_BUILD)/seam_go_broken tests/cases/seam_go/quiet_after_start_only.sed \
 	  > $(CHECKS_BUILD)/seam_go_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/seam_go_broken.log; \
 	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/seam_go_broken.log
+
+# PACE OF THE HORIZONTAL ACCUMULATOR
+# A window of four taps spans at most three store words, so k_own never reaches 4 where the pace
+# is used, and holding its bit 2 at 0 in k_max changes nothing. At six taps a window can span
+# four words, and the case's proof must fail.
+check-hacc-pace:
+	bash tests/hacc_pace/run.sh $(CHECKS_BUILD)/hacc_pace
+
+check-hacc-pace-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/hacc_pace/run.sh $(CHECKS_BUILD)/hacc_pace_broken tests/cases/hacc_pace/six_taps.sed \
+	  > $(CHECKS_BUILD)/hacc_pace_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/hacc_pace_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/hacc_pace_broken.log

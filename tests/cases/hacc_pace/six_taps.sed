@@ -1,0 +1,1 @@
+s/^  parameter HTAPS = 4$/  parameter HTAPS = 6/
