@@ -434,16 +434,18 @@ module pawpaw_scl_tb;
 
   // INPUT MARKS MODEL
   frame_record input_frame = null;
+  bit      input_open = 1'b0;    // input_frame is set
   frame_record output_queue[$];
   int      input_row = 0;
   int      input_beat = 0;
   int      frames_accepted = 0;
+  int      frames_cut = 0;       // accepted, then dropped from the checks by a clk-domain reset
   int      beats_dropped = 0;
   int      beats_accepted = 0;
 
   function automatic void accept_beat(pixel_t left, pixel_t right, bit sof, bit eol);
     beats_accepted++;
-    if (input_frame == null) begin
+    if (!input_open) begin
       if (!(sof && programmed.enable)) begin
         beats_dropped++;
         if (programmed.enable) expected_error[ERROR_DROP] = 1'b1;
@@ -451,6 +453,7 @@ module pawpaw_scl_tb;
       end
       if (settings_writes_open != 0) fail("bench schedule: settings write open at an accepted vin_sof");
       input_frame = new(programmed, frames_accepted);
+      input_open = 1'b1;
       frames_accepted++;
       if (verbose)
         $display("%t frame %0d accepted: %0dx%0d to %0dx%0d, steps %05h %05h, starts %04h %04h", $realtime,
@@ -484,7 +487,10 @@ module pawpaw_scl_tb;
     input_frame.rows_done++;
     input_row++;
     input_beat = 0;
-    if (input_row == input_frame.height) input_frame = null;
+    if (input_row == input_frame.height) begin
+      input_frame = null;
+      input_open = 1'b0;
+    end
   endfunction
 
   // INPUT FLOW MODEL
@@ -640,9 +646,7 @@ module pawpaw_scl_tb;
       flow_start(int'(programmed.src_width) / 2, int'(programmed.src_height));
       if (verbose) $display("%t vin_ready predicted from this vin_sof beat, half width %0d", $realtime, flow_half);
     end
-    // The handle test stands alone, since a null test inside a longer condition was found to
-    // read as false in this simulator.
-    input_busy = input_frame != null;
+    input_busy = input_open;
     if (!rst_n || vout_valid || output_queue.size() != 0 || input_busy) flow_idle_cycles = 0;
     else flow_idle_cycles++;
   end
@@ -952,8 +956,10 @@ module pawpaw_scl_tb;
   endfunction
 
   function automatic void forget_clk_domain();
+    frames_cut += output_queue.size();
     output_queue.delete();
     input_frame = null;
+    input_open = 1'b0;
     out_line = 0;
     out_beat = 0;
     line_compare = 1'b0;
@@ -1237,7 +1243,7 @@ module pawpaw_scl_tb;
   endtask
 
   function automatic bit video_idle();
-    return output_queue.size() == 0 && source_idle() && input_frame == null;
+    return output_queue.size() == 0 && source_idle() && !input_open;
   endfunction
 
   task automatic wait_video_idle(int timeout = 50000);
@@ -1289,7 +1295,29 @@ module pawpaw_scl_tb;
   int min_beats = 1;
   int min_pixels = 0;
 
+  // FRAME ACCOUNTING
+  // Every frame that the input accepted is compared at the output before the run ends, unless a
+  // clk-domain reset dropped it. input_open stands in for the handle test in longer conditions,
+  // since such a test was once seen to read false in this simulator, so it is checked here against
+  // the test alone.
+  function automatic void check_frame_accounting();
+    bit frame_set;
+    frame_set = input_frame != null;
+    $display("frames: %0d accepted, %0d dropped by a clk-domain reset, %0d compared at the output",
+             frames_accepted, frames_cut, frames_completed);
+    if (frame_set != input_open) begin
+      error_count++;
+      $display("BENCH ERROR: input frame handle set %b, input_open %b", frame_set, input_open);
+    end
+    if (frames_accepted - frames_cut != frames_completed) begin
+      error_count++;
+      $display("BENCH ERROR: %0d frames accepted and kept, %0d compared at the output (%0d still expected, input frame open %b)",
+               frames_accepted - frames_cut, frames_completed, output_queue.size(), frame_set);
+    end
+  endfunction
+
   function automatic void finish_run();
+    check_frame_accounting();
     $display("run %s seed %0d: %0d beats checked, %0d pixels compared, %0d lines not compared, %0d frames, %0d APB accesses, %0d input beats (%0d dropped)",
              test_name, seed, beats_checked, pixels_compared, lines_skipped, frames_completed, apb_checked,
              beats_accepted, beats_dropped);
@@ -1589,8 +1617,8 @@ module pawpaw_scl_tb;
     int cycles;
     cycles = 0;
     while (!(frames_accepted > frame + 1 ||
-             (input_frame != null && input_frame.number == frame && input_row >= row) ||
-             (input_frame == null && frames_accepted == frame + 1))) begin
+             (input_open && input_frame.number == frame && input_row >= row) ||
+             (!input_open && frames_accepted == frame + 1))) begin
       @(posedge clk);
       cycles++;
       if (cycles > timeout) begin
@@ -1632,7 +1660,7 @@ module pawpaw_scl_tb;
     program_settings(first);
     send_frame(first, IMAGE_RANDOM);
     wait_input_row(base, int'(first.src_height) - 2);
-    if (input_frame == null || input_frame.number != base) fail("bench schedule: first frame already received");
+    if (!input_open || input_frame.number != base) fail("bench schedule: first frame already received");
     program_settings(second);
     send_frame(second, IMAGE_EDGES);
 
@@ -2189,7 +2217,7 @@ module pawpaw_scl_tb;
     send_frame(s, IMAGE_RANDOM);
     wait_input_row(base, 2);
     reg_write(ADDR_CTRL, 32'd0);
-    if (input_frame == null) fail("bench schedule: the frame ended before ENABLE was cleared");
+    if (!input_open) fail("bench schedule: the frame ended before ENABLE was cleared");
     send_frame(s, IMAGE_RAMP);
     wait_video_idle();
     if (frames_accepted != base + 1) fail($sformatf("%0d frames accepted after ENABLE was cleared", frames_accepted - base));
@@ -2316,7 +2344,7 @@ module pawpaw_scl_tb;
     base = frames_accepted;
     send_frame(s, IMAGE_RANDOM);
     wait_accepted(base + 1);
-    while (input_frame != null && input_row < 4) @(posedge clk);
+    while (input_open && input_row < 4) @(posedge clk);
     source_paused = 1'b1;
     wait_clk(3000);
     expect_status(status_bits(1, 0, 0, 0, 1, 1), 9'h13F, "input stopped in mid-frame");
@@ -2367,7 +2395,7 @@ module pawpaw_scl_tb;
     sink_stall_cycles = 3000;
     wait_input_row(base + 1, int'(next.src_height) - 1);
     wait_clk(400);
-    if (sink_stall_cycles < 100 || input_frame == null || input_frame.number != base + 1)
+    if (sink_stall_cycles < 100 || !input_open || input_frame.number != base + 1)
       fail("bench schedule: the pending frame's last line was not reached within the stall");
     else if (input_beat > 1)
       fail($sformatf("%0d beats of the pending frame's last line accepted", input_beat));

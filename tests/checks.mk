@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 CHECKS_BUILD := $(CURDIR)/build/checks
 
-.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken
+.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -33,3 +33,9 @@ check-hacc-pace-broken:
 	bash tests/hacc_pace/run.sh $(CHECKS_BUILD)/hacc_pace_broken tests/cases/hacc_pace/six_taps.sed \
 	  > $(CHECKS_BUILD)/hacc_pace_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/hacc_pace_broken.log; \
 	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/hacc_pace_broken.log
+
+# FRAME ACCOUNTING OF THE BENCH
+# Every run of the bench fails when a frame that the input accepted was not compared at the
+# output. The case leaves the workload's last frame open, and its run must fail on the count.
+check-bench-accounting-broken:
+	bash tests/bench_accounting/run.sh $(CHECKS_BUILD)/bench_accounting_broken tests/cases/bench_accounting/workload_last_frame_open.sed
