@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 CHECKS_BUILD := $(CURDIR)/build/checks
 
-.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken
+.PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken \
+  check-coef-write check-coef-write-broken
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -39,3 +40,16 @@ check-hacc-pace-broken:
 # output. The case leaves the workload's last frame open, and its run must fail on the count.
 check-bench-accounting-broken:
 	bash tests/bench_accounting/run.sh $(CHECKS_BUILD)/bench_accounting_broken tests/cases/bench_accounting/workload_last_frame_open.sed
+
+# REPEATED COEFFICIENT WRITES
+# A left store that writes its word again while the request stays high changes no store word and
+# no cycle of the coefficient buffer, given that both pipes read their stores in the same cycles.
+# The case lets a coefficient write execute while the buffer is busy, and its proof must fail.
+check-coef-write:
+	bash tests/coef_write/run.sh $(CHECKS_BUILD)/coef_write
+
+check-coef-write-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/coef_write/run.sh $(CHECKS_BUILD)/coef_write_broken tests/cases/coef_write/write_while_busy.sed \
+	  > $(CHECKS_BUILD)/coef_write_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/coef_write_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/coef_write_broken.log
