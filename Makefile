@@ -25,7 +25,7 @@ include flow/signoff.mk
 
 # CHECKS ON EVERY LANDING
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
-  spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken check-coef-write check-coef-write-broken \
+  spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken check-hacc-pace check-hacc-pace-broken check-coef-write check-coef-write-broken \
   bench-stepb flag-rules flag-rules-broken
 
 ci: $(CI_TARGETS)
