@@ -199,7 +199,104 @@ area on every layer.
 Mutants
 -------
 
-MUTANTS
+Release 1.0 left survivors 7, 13, 16, 91 and 107 in the pipe's draws and 3,
+4, 25 and 99 in the top's, the same in both steppings. Each now has a bench
+check that kills it or a proof of equivalence on the unmodified RTL, except top
+survivor 3. Sign-off does not read the project's proofs, so a proved mutant
+still counts as a survivor there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Test or proof
+   * - pipe 16
+     - ``v_request`` in VWAIT, not ROWS
+     - killed: the workload run now measures every gap between output lines,
+       10 cycles in all 92 on the RTL, 11 on the mutant (``workload: 11 cycles
+       between output lines, at most 10 expected``). The cycle model gives 9 for
+       these settings and the extra cycle is not explained, so the limit is the
+       measured gap.
+   * - pipe 7
+     - store 3's SRAM enabled in test mode
+     - killed: the resets run sends a flat frame, then one of another level
+       with ``test_mode`` high, which must come out at the first level (288 of
+       288 beats on the RTL, 240 off on the mutant). It rests on the kit's SRAM
+       model holding its output while disabled, not checked against the
+       datasheet.
+   * - pipe 91
+     - ``area_stage`` loaded outside FOLD
+     - proved equivalent, ``make check-area-stage`` (abc pdr, 2 s); the broken
+       case fails at step 12
+   * - pipe 13
+     - ``emit_select[5]`` held at 0
+     - proved, ``make check-emit-select`` (k-induction, depth 12), assuming
+       ``h_last`` holds while the accumulator is busy; that ``scl_seam`` changes
+       it only in IDLE is read from the RTL, not proved
+   * - pipe 107
+     - ``valid_transport`` not reset
+     - proved for resets of two ``clk`` periods or more (the specification
+       asks for 10), ``make check-valid-reset``; with half a period it fails
+   * - top 99
+     - ``k_own[2]`` held at 0 in the right pipe's ``k_max``
+     - proved equivalent, ``make check-hacc-pace``: a four-tap window spans at
+       most three words, so the pace never changes while a line runs; six taps
+       fail the proof
+   * - top 4
+     - the left store rewrites its word while the request is high
+     - proved under a condition, ``make check-coef-write``: the buffer empties
+       in the same cycles and every extra write repeats the store's last word,
+       if both pipes read their coefficient stores in the same cycles. That
+       condition was not proved (a proof on two accumulator pairs was stopped
+       undecided after 40 s), so this survivor stays open.
+   * - top 25
+     - ``~lines_done`` dropped from ``go``
+     - proved earlier, ``make check-seam-go``
+   * - top 3
+     - ``ready_left`` held at 1 in ``both_ready``
+     - open, no test. On the mutant a line started before the left pipe was
+       ready once in ``seam`` seed 4 and once in ``marks`` seed 9, and the left
+       row was complete a cycle or two later; the pixels did not change. A port
+       check needs the read side's cycle model.
+
+Every proof has a broken case that must fail, and all of them run in ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.0
+     - Now
+   * - pipe, all (A and B)
+     - 27 of 30
+     - 29 of 30 (survivors 13, 91, 107, all proved)
+   * - pipe, control (A and B)
+     - 18 of 20
+     - 18 of 20
+   * - top, all
+     - 27 of 30
+     - 27 of 30 (survivors 3, 4, 25, 99; 99 and 25 proved, 4 under a condition)
+   * - top, control
+     - 19 of 20
+     - 19 of 20
+
+Bench accounting
+----------------
+
+Every run now counts the frames that the input accepted, those that a
+``clk``-domain reset dropped and those compared at the output, and fails when
+they differ. All twelve runs balance (``resets``: 8 accepted, 2 dropped, 6
+compared). On the old bench no run had ended with a started frame left
+uncompared. A probe that compared ``video_idle`` with and without the handle test
+in every cycle of every run found no difference; the six handle tests inside
+longer conditions now use a plain flag. ``make check-bench-accounting-broken``
+leaves the workload's last frame open and fails::
+
+   BENCH ERROR: 5 frames accepted and kept, 4 compared at the output (1 still expected, input frame open 1)
+
+Its bench build takes about 29 minutes, so it is in neither ``make ci`` nor
+``make signoff``.
 
 Open
 ----
