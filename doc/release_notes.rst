@@ -1,6 +1,44 @@
 Pawpaw-SCL release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes stepping B only. Stepping A is release 1.0's: its RTL,
+scripts and layout did not change.
+
+What changed since 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The underrun flag ERROR[8] of stepping B took the starvation term of
+  STATUS[8], which is 1 while the last rows of a line or frame drain from the
+  write buffers with ``vin_valid`` low. A display source pauses between frames,
+  so the flag set in the first healthy frame and after every clear. It now sets
+  only when a pipe waits for rows while the input is in a frame, the source was
+  idle in the cycle before, and both write buffers are empty with every credit
+  back, that is, when a reader waits for a beat that the source has not sent
+  (Pawpaw-SCL interface document, Underrun flag). The change is 26 spare gates
+  and the spare flop at the top, metal and vias only. STATUS[8] is unchanged.
+* The stepping B patches name stepping A by register and load queries, resolved
+  on the database at run time, so a rebuild of stepping A that renames its
+  generated cells no longer stops the stepping B stage.
+* Stepping B is judged as stepping A is: flat timing across both levels in every
+  mode and corner, the four-state and latency checks, and the scan and layout
+  checks. The base-layer comparison also lists the masks that stepping B
+  changes: Metal1 to Metal5 and Via1 to Via4 at both levels. TopVia1,
+  TopMetal1, TopVia2, TopMetal2 and every layer from Activ through Cont are
+  stepping A's.
+* The bench kills two more of the pipe's mutants and counts the frames of every
+  run; five surviving mutants are proved equivalent by the project's own proofs.
+
+Status
+~~~~~~
+
+Release 1.1 is not signed off yet: the one ``make signoff`` from a clean
+checkout of its commit has not run. The runs made on the development build are
+in the run record "Release 1.1". Top mutant 3 has no test, and top mutant 4 is
+proved only under a condition that is not proved.
+
 Release 1.0
 -----------
 

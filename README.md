@@ -15,76 +15,84 @@ The specification is `doc/plan.rst` with `doc/interface.rst`; the review table i
 `doc/design_review.rst`, the integration notes `doc/integration.rst` and the
 release notes `doc/release_notes.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a00dcdf. One `make signoff` from a clean clone of that
-commit, with an empty build folder, built both levels of stepping A to GDS,
-built stepping B from stepping A's routed databases, and ran `signoff run` on
-all four configurations, `signoff run --release` on all four, and the
-project's own checks on both steppings: 30 of 30 steps passed, in 2 hours 54 minutes on 2026-12-26 (`runs/13_release.rst`, which
-lists each step with its run time).
+Release 1.1 changes stepping B only: its underrun flag ERROR[8] now records fetch
+starvation and no longer sets while rows drain at the end of a line or frame
+(review row B1; Interface, Underrun flag). Stepping A's RTL, scripts and layout are
+release 1.0's, unchanged. Beside the fix, every surviving mutant of both levels was
+given a test or a proof where one was found, the bench counts the frames of every
+run, the stepping B patches name stepping A by register and load queries instead
+of synthesized names, and `make signoff` runs flat timing, the four-state and latency
+checks, the patch proofs and the mask list on stepping B as well
+(`runs/14_release_1_1.rst`).
 
-| Configuration | `signoff run` | `signoff run --release` |
-| --- | --- | --- |
-| `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
-| `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
-| `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
-| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
+**Release 1.1 is not yet signed off from a clean checkout.** The clean `make signoff`
+of the release commit has not run; it takes 3 to 6 hours depending on the machine
+(2 hours 54 minutes for release 1.0 on the build machine, 5 hours 30 minutes on
+another machine of the same kind) and starts at the beginning of the next session.
+Until it passes, release 1.0 (commit a00dcdf) is the last release signed off.
 
-**RTL freeze** is declared at commit c2e8c48. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+RUNS-TABLE
 
-Figures below come from the sign-off runs of that clean run (commit a00dcdf,
-`runs/13_release.rst`) unless a row names another run. Slack is setup at the slow
-corner and hold at the fast corner, with the specification's uncertainty.
+**RTL freeze** is declared at commit c2e8c48 and holds for stepping A. Stepping B's
+RTL is stepping A's with the patches in `eco/`.
 
-| Target | Specification | Stepping A | Stepping B | Run |
-| --- | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.481 ns | runs/13, `make check-flat-timing` |
-| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top +0.074 / +0.019 ns | runs/13 |
-| Throughput within lines | 236 Mpixel/s for the pair | 236.1 | 236.1 | bench `+test=workload` |
-| Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | 212.4 on the bench's small frames | bench, `python3 -m model.figures` |
-| Latency, store read to port | at most 12 cycles | 11, over 13 cases | not run; the changes add no register | `make check-latency` |
-| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,863 synthesized | pipe 37,502, top 10,764 synthesized from the patched RTL; layout as A | runs/08, runs/13 |
-| Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | as A | sign-off goals |
-| Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | as A | `make check-layout-pipe check-layout-top` and their stepping B twins |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, with the rounding and underrun runs | runs/08, runs/12 |
-| Mutants | 26 of 30, 14 of 20 | pipe 27 and 18, top 27 and 19 | passing at both levels | runs/10, runs/12 |
-| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top 0.167% | runs/13 |
-| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/13 |
-| Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 108.7 um) | 19 spares used a pipe, 18 at the top | `make pipe-spares-check top-spares-check`, runs/11 |
-| Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 17 gates and a spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/11, runs/12, `make check-xor-pipe check-xor-top` |
-| Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | as A, on B's netlists | `make check-scan-pipe check-scan-top` and `-b` |
+Figures below name their run. Stepping A's come from release 1.0's clean run (commit
+a00dcdf, `runs/13_release.rst`), which is still valid for stepping A because nothing
+of it changed; stepping B's come from this build's runs (`runs/14_release_1_1.rst`).
+Slack is setup at the slow corner and hold at the fast corner, with the
+specification's uncertainty.
+
+TARGETS-TABLE
 
 ## Closed and open
 
-Closed: the specification with its review table, the reference and cycle models,
-the RTL of both levels (frozen), the testbench, constraints of both levels and
-modes, every stage of both levels to GDS, stepping B's patches and metal-only
-stages, `SIGNOFF PASS` of all four configurations in the clean run, the spare
-clusters with their placement report and check, the scan flush, layout, latency,
-four-state and flat-timing checks at every mode and corner, the base-layer XOR,
+Closed in release 1.0 and unchanged: the specification with its review table, the
+reference and cycle models, the RTL of both levels (frozen), constraints of both levels
+and modes, every stage of both levels to GDS, the spare clusters with their placement
+report and check, the scan flush, layout, latency, four-state and flat-timing checks,
 the hand-off views of both steppings and the integration notes.
 
-Open, none of them a sign-off item (`signoff/pending` is empty):
+Closed for release 1.1, on this build (`runs/14_release_1_1.rst`):
 
-- The top's hold margin at the fast corner is +0.019 ns over the 50 ps
-  uncertainty (both steppings); the final repair asks for 50 ps and the reroute
-  of its changed nets gives about 30 back.
-- A stricter reading of the kit's antenna deck, run outside sign-off and make on the top's GDS of
-  both steppings, shows 6 nets over the ratio limit of 200, the worst at 222.7
-  (`runs/13_release.rst`). The sign-off antenna check passes.
-- The clock-path slew script is not written: the SDCs set no clock-path
-  transition limit, and sign-off's own clock slew check stands (pipe 109 ps).
-- Stepping B's JSON patches name synthesized cells of stepping A (hold buffers
-  and two gates of `u_coef`, one of `u_regs`); a rebuilt stepping A with other
-  names would stop the stage, which checks every name first. The stage judges
-  timing on the changed paths only, and its router also rewires untouched nets
-  (`runs/11_stepping_b.rst`); whole-level timing is left to sign-off.
-- Top mutants 3 and 4 survive with no test (`runs/10_top_mutants.rst`).
-- Flat timing across both levels, the four-state check and the latency check
-  ran on stepping A only; stepping B's bench, with its own runs, passes in CI
-  and in its sign-off runs.
+- Stepping B's underrun flag: tests first (three of the five underrun tests failed on
+  the earlier patch and all pass now), the patched RTL, 26 spare gates and the spare
+  flop proved against it, the flag's eight cycle rules, the stage at the top with its
+  changed paths met, and sign-off's equivalence and RTL checks on the routed top.
+- The patches name stepping A by register and load queries; `make check-eco-renamed`
+  maps them onto a copy of stepping A whose generated names all differ.
+- Stepping B's own checks in `make signoff`: flat timing, four-state, latency, scan,
+  layout, the patch proofs, and the list of the nine masks and the moved nets in the
+  XOR report.
+- Pipe mutants 7 and 16 are killed by new bench checks; pipe 13, 91 and 107 and top 99
+  are proved equivalent (`make check-emit-select check-area-stage check-valid-reset
+  check-hacc-pace`, each with a broken case, all in CI). Every bench run counts its
+  frames and fails when one accepted frame is not compared.
+
+Open:
+
+- **The clean `make signoff` of the release commit**, so release 1.1 is not signed off.
+- Top mutant 3 (`ready_left` held high) has no test, and top mutant 4 is proved only
+  under the condition that both pipes read their coefficient stores in the same
+  cycles, which is not proved. Pipe mutant 107 is proved for resets of two `clk`
+  periods or more, and 13 assumes from the RTL that `h_last` holds while a pipe is
+  busy. Sign-off still counts proved mutants as survivors.
+- The workload's limit of 10 cycles between output lines is the measured gap; the
+  cycle model gives 9 and the extra cycle is not explained.
+- `make check-bench-accounting-broken` (a 29-minute bench build) is in neither CI nor
+  `make signoff`.
+- The top's hold margin at the fast corner is +0.019 ns over the 50 ps uncertainty in
+  stepping A.
+- A stricter reading of the kit's antenna deck, run outside sign-off on release 1.0's
+  top GDS, shows 6 nets over the ratio limit of 200, the worst at 222.7
+  (`runs/13_release.rst`). Stepping A's layout is unchanged, so they stand; the
+  sign-off antenna check passes.
+- The clock-path slew script is not written: the SDCs set no clock-path transition
+  limit, and sign-off's own clock slew check stands.
+- The stepping B stage judges timing on the changed paths and prints the whole level's
+  slack, and its router also moves untouched nets (27 at the top, 28 in the pipe, listed
+  in the XOR report); whole-level timing is left to sign-off and flat timing.
 
 ## Running
 
@@ -97,30 +105,41 @@ at both levels, the pipe's flow through placement with its floorplan check and e
 sign-off, the pipe's clock tree and views, the top's placement on those views with
 its floorplan check and early sign-off, the latency and four-state checks, the spare
 rules on both placed databases with the rules' own failure on a database without a
-cluster, the layout check's failure on bad layouts, the proof on the seam
-sequencer's `go` with its failure on a broken copy, and stepping B's
-bench at both levels on the patched copy with the rules of its underrun flag.
+cluster, the layout check's failure on bad layouts, the mutant proofs (the seam
+sequencer's `go`, the pipe's area bits, tap select and read-side valid reset, the right
+pipe's pace and the coefficient writes), each with its failure on a broken copy, and
+stepping B's bench at both levels on the patched copy with the rules of its underrun
+flag.
 
 Stepping B is built from the committed stepping A sources and the patches in
 `eco/`. `make stepb-source` writes the patched copy to `build/stepb/src`, `make
 stepb-synth-pipe stepb-synth-top` resynthesizes it, `make bench-stepb` and `make
 mutants-stepb` run its bench, and `make eco-check` proves each `eco/*.json`
-against the patched RTL. That last target reads stepping A's final netlists
-(`STEPA_PIPE_NETLIST`, `STEPA_TOP_NETLIST`, by default under `build/`) and is not
-part of CI. `make check-underrun-broken`, also outside CI, runs the bench's underrun
-tests on two broken flags, one set by the pipes' starvation alone and one with its
-frame term inverted, and each must fail exactly the tests that it breaks.
+against the patched RTL. A patch names stepping A by what the RTL names:
+`q:REGISTER` is the net on a register's flop output, `d:REGISTER` its D pin (or, as a
+net, the net on it), and a `loads` entry the pins that a net feeds inside an instance
+through buffers, with the count expected. The proof and the stage resolve them at
+run time and stop on a generated plain name or a count that differs. `make
+eco-check` reads stepping A's final netlists (`STEPA_PIPE_NETLIST`,
+`STEPA_TOP_NETLIST`, by default under `build/`), and `make check-eco-renamed` runs the
+proofs and the stage's checks on a copy of stepping A whose generated names all
+differ. `make check-underrun-broken` runs the bench's underrun tests on two broken
+flags, one set by the pipes' starvation alone and one with its frame term inverted,
+and each must fail exactly the tests that it breaks. These run in `make signoff`
+(step `check-eco-proofs`), not in CI.
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, the top on the
 routed pipe's views, builds stepping B from them, and runs `signoff run` and
 `signoff run --release` on all four configurations and the project's own checks
 (flat timing, scan flush, layout, spares, four-state, latency, the stage's failure
-cases, base-layer XOR, hand-off) on both steppings. Each step is a make of its own,
+cases, base-layer XOR with the masks and nets that differ, the patch proofs,
+hand-off) on both steppings. Each step is a make of its own,
 started once the steps that it needs have ended, at most `SIGNOFF_JOBS` (4) at a
 time; `make signoff-steps-list` prints the order. Every step runs even after
 another failed, and the summary lists each step with its result, start and minutes
-(logs in `build/signoff_steps/logs`). It runs outside CI; from clean it took 2 hours
-54 minutes (`runs/13_release.rst`).
+(logs in `build/signoff_steps/logs`). It runs outside CI. Its time depends on the
+machine: release 1.0's run from clean took 2 hours 54 minutes on the build machine
+(`runs/13_release.rst`) and 5 hours 30 minutes on another machine of the same kind.
 
 Stepping B is built by `make stepping-b` from stepping A's final databases and the
 patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, DEF,
@@ -128,7 +147,9 @@ netlist, SPEF, GDS, the pipe's views, and `reports/used_spares.txt`). The stage 
 redone when the content of stepping A's databases or of a patch changes.
 `make eco-probe` runs the stage's own test patches, and `make check-eco-broken
 check-eco-timing-broken` shows its checks failing on bad patches. `make
-check-xor-pipe check-xor-top` compares both levels' base layers with stepping A's GDS.
+check-xor-pipe check-xor-top` compares both levels' base layers with stepping A's GDS,
+lists the metal and via masks that differ, and compares every net's wires between the
+steppings' final databases.
 `make signoff` runs stepping B, the XOR and the failure checks.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
