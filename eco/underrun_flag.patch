@@ -1,3 +1,96 @@
+--- a/model/scaler.py
++++ b/model/scaler.py
+@@ -266,3 +266,32 @@
+     right_first = (h_position(settings, settings.half_dst_width) >> FRACTION_BITS) - offset
+     left_last = (h_position(settings, settings.half_dst_width - 1) >> FRACTION_BITS) - offset + settings.htaps - 1
+     return right_first >= half - GUARD_COLUMNS and left_last <= half + GUARD_COLUMNS - 1
++
++
++# UNDERRUN FLAG
++# The terms of one clk cycle that the underrun set reads. waiting is either pipe's starvation
++# term, in_frame is STATUS[1], idle is vin_ready high and vin_valid low in the cycle before, and
++# each pipe's write buffer and credits count what is still on its way to the line stores.
++WRITE_CREDITS = 4
++
++
++@dataclass(frozen=True)
++class UnderrunTerms:
++    waiting: bool
++    in_frame: bool
++    idle: bool
++    beat_before: bool = False
++    buffered: tuple = (0, 0)
++    credits: tuple = (WRITE_CREDITS, WRITE_CREDITS)
++
++
++# Stepping A has no flag, and its entry is STATUS[8]'s starvation term. Stepping B sets the flag
++# only on fetch starvation, with nothing accepted still on its way to the stores.
++def underrun_set(terms, stepping="A"):
++    if stepping not in STEPPINGS:
++        raise ValueError(f"stepping {stepping!r} is not A or B")
++    if stepping == "A":
++        return terms.waiting and terms.idle
++    drained = (not terms.beat_before and terms.buffered == (0, 0)
++               and terms.credits == (WRITE_CREDITS, WRITE_CREDITS))
++    return terms.waiting and terms.in_frame and terms.idle and drained
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -1,11 +1,13 @@
+ import random
++from dataclasses import replace
+ 
+ import pytest
+ 
+ from model.scaler import (
+     FrameSettings, GUARD_COLUMNS, STEP_MAX, STEP_MIN, folded_coefficients, h_phase_of, local_image,
+     nominal_step, pack_coefficients, pack_pixel, pipe_view, pipe_views, scale, scale_split,
+-    scaling, seam_in_range, unpack_coefficients, unpack_pixel, vertical_pass,
++    scaling, seam_in_range, underrun_set, unpack_coefficients, unpack_pixel, UnderrunTerms,
++    vertical_pass,
+ )
+ from model.schedule import (
+     GUARD_BASE, GUARD_WORDS, SIDES, Deadlock, DualPipeSchedule, FrameInput, ScheduleError,
+@@ -384,3 +386,40 @@
+         right = pipe_views(settings)[1].start
+         phases.add((right >> 9) & 127)
+     assert len(phases) == 128
++
++
++# UNDERRUN SET TERM
++
++FETCH_STARVED = UnderrunTerms(waiting=True, in_frame=True, idle=True)
++
++
++def test_underrun_sets_on_fetch_starvation_in_both_steppings():
++    assert underrun_set(FETCH_STARVED, "A")
++    assert underrun_set(FETCH_STARVED, "B")
++
++
++@pytest.mark.parametrize("case", [
++    "frame end", "row draining", "credit out", "beat before",
++])
++def test_stepping_b_ignores_rows_on_their_way(case):
++    terms = {
++        "frame end": UnderrunTerms(waiting=True, in_frame=False, idle=True, buffered=(1, 2)),
++        "row draining": UnderrunTerms(waiting=True, in_frame=True, idle=True, buffered=(0, 1), credits=(4, 3)),
++        "credit out": UnderrunTerms(waiting=True, in_frame=True, idle=True, credits=(3, 4)),
++        "beat before": UnderrunTerms(waiting=True, in_frame=True, idle=True, beat_before=True),
++    }[case]
++    assert underrun_set(terms, "A")
++    assert not underrun_set(terms, "B")
++
++
++def test_every_term_of_stepping_b_is_needed():
++    for name in ("waiting", "in_frame", "idle"):
++        assert not underrun_set(replace(FETCH_STARVED, **{name: False}), "B")
++    assert underrun_set(replace(FETCH_STARVED, in_frame=False), "A")
++    assert not underrun_set(replace(FETCH_STARVED, waiting=False), "A")
++    assert not underrun_set(replace(FETCH_STARVED, idle=False), "A")
++
++
++def test_underrun_set_refuses_an_unknown_stepping():
++    with pytest.raises(ValueError):
++        underrun_set(FETCH_STARVED, "C")
 --- a/rtl/pawpaw_scl.v
 +++ b/rtl/pawpaw_scl.v
 @@ -104,6 +104,7 @@
@@ -110,99 +203,6 @@
    assign wr_valid_left = wr_valid[0];
    assign wr_guard_left = wr_guard[0];
    assign wr_eol_left = wr_eol[0];
---- a/model/scaler.py
-+++ b/model/scaler.py
-@@ -266,3 +266,32 @@
-     right_first = (h_position(settings, settings.half_dst_width) >> FRACTION_BITS) - offset
-     left_last = (h_position(settings, settings.half_dst_width - 1) >> FRACTION_BITS) - offset + settings.htaps - 1
-     return right_first >= half - GUARD_COLUMNS and left_last <= half + GUARD_COLUMNS - 1
-+
-+
-+# UNDERRUN FLAG
-+# The terms of one clk cycle that the underrun set reads. waiting is either pipe's starvation
-+# term, in_frame is STATUS[1], idle is vin_ready high and vin_valid low in the cycle before, and
-+# each pipe's write buffer and credits count what is still on its way to the line stores.
-+WRITE_CREDITS = 4
-+
-+
-+@dataclass(frozen=True)
-+class UnderrunTerms:
-+    waiting: bool
-+    in_frame: bool
-+    idle: bool
-+    beat_before: bool = False
-+    buffered: tuple = (0, 0)
-+    credits: tuple = (WRITE_CREDITS, WRITE_CREDITS)
-+
-+
-+# Stepping A has no flag, and its entry is STATUS[8]'s starvation term. Stepping B sets the flag
-+# only on fetch starvation, with nothing accepted still on its way to the stores.
-+def underrun_set(terms, stepping="A"):
-+    if stepping not in STEPPINGS:
-+        raise ValueError(f"stepping {stepping!r} is not A or B")
-+    if stepping == "A":
-+        return terms.waiting and terms.idle
-+    drained = (not terms.beat_before and terms.buffered == (0, 0)
-+               and terms.credits == (WRITE_CREDITS, WRITE_CREDITS))
-+    return terms.waiting and terms.in_frame and terms.idle and drained
---- a/model/test_model.py
-+++ b/model/test_model.py
-@@ -1,11 +1,13 @@
- import random
-+from dataclasses import replace
- 
- import pytest
- 
- from model.scaler import (
-     FrameSettings, GUARD_COLUMNS, STEP_MAX, STEP_MIN, folded_coefficients, h_phase_of, local_image,
-     nominal_step, pack_coefficients, pack_pixel, pipe_view, pipe_views, scale, scale_split,
--    scaling, seam_in_range, unpack_coefficients, unpack_pixel, vertical_pass,
-+    scaling, seam_in_range, underrun_set, unpack_coefficients, unpack_pixel, UnderrunTerms,
-+    vertical_pass,
- )
- from model.schedule import (
-     GUARD_BASE, GUARD_WORDS, SIDES, Deadlock, DualPipeSchedule, FrameInput, ScheduleError,
-@@ -384,3 +386,40 @@
-         right = pipe_views(settings)[1].start
-         phases.add((right >> 9) & 127)
-     assert len(phases) == 128
-+
-+
-+# UNDERRUN SET TERM
-+
-+FETCH_STARVED = UnderrunTerms(waiting=True, in_frame=True, idle=True)
-+
-+
-+def test_underrun_sets_on_fetch_starvation_in_both_steppings():
-+    assert underrun_set(FETCH_STARVED, "A")
-+    assert underrun_set(FETCH_STARVED, "B")
-+
-+
-+@pytest.mark.parametrize("case", [
-+    "frame end", "row draining", "credit out", "beat before",
-+])
-+def test_stepping_b_ignores_rows_on_their_way(case):
-+    terms = {
-+        "frame end": UnderrunTerms(waiting=True, in_frame=False, idle=True, buffered=(1, 2)),
-+        "row draining": UnderrunTerms(waiting=True, in_frame=True, idle=True, buffered=(0, 1), credits=(4, 3)),
-+        "credit out": UnderrunTerms(waiting=True, in_frame=True, idle=True, credits=(3, 4)),
-+        "beat before": UnderrunTerms(waiting=True, in_frame=True, idle=True, beat_before=True),
-+    }[case]
-+    assert underrun_set(terms, "A")
-+    assert not underrun_set(terms, "B")
-+
-+
-+def test_every_term_of_stepping_b_is_needed():
-+    for name in ("waiting", "in_frame", "idle"):
-+        assert not underrun_set(replace(FETCH_STARVED, **{name: False}), "B")
-+    assert underrun_set(replace(FETCH_STARVED, in_frame=False), "A")
-+    assert not underrun_set(replace(FETCH_STARVED, waiting=False), "A")
-+    assert not underrun_set(replace(FETCH_STARVED, idle=False), "A")
-+
-+
-+def test_underrun_set_refuses_an_unknown_stepping():
-+    with pytest.raises(ValueError):
-+        underrun_set(FETCH_STARVED, "C")
 --- a/tb/pawpaw_scl_stepb.svh
 +++ b/tb/pawpaw_scl_stepb.svh
 @@ -4,6 +4,7 @@
@@ -213,7 +213,7 @@
        default:    fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -69,3 +70,391 @@
+@@ -69,3 +70,406 @@
      expect_errors("rounding");
    endtask
  
@@ -292,12 +292,35 @@
 +  // last beat must find the port before the first line that needs that row, and with
 +  // wait_required exactly at its start, so that the pipes wait for the last row while it drains.
 +  // ERROR[8] is polled through every blanking.
++  // FRAME MARKS
++  // A process of its own marks each frame's start and end and where the output stood then,
++  // beside the polling loop of blanked_frames, which arms it. A fork in the task stops the
++  // simulator from inlining the testbench, whose build then takes five times as long.
++  longint frame_end[$];
++  longint frame_start[$];
++  int marks_base;
++  int marks_count;
++  int marks_need;
++  int waiting_ends;
++  int needed_ends;
++  bit marks_armed = 1'b0;
++  bit marks_done;
++
++  always begin
++    wait (marks_armed);
++    for (int i = 0; i < marks_count; i++) begin
++      wait_accepted(marks_base + i + 1);
++      frame_start.push_back(clk_cycle);
++      while (input_frame != null) @(posedge clk);
++      frame_end.push_back(clk_cycle);
++      if (output_waits_at(marks_base + i, marks_need)) waiting_ends++;
++      if (output_before(marks_base + i, marks_need)) needed_ends++;
++    end
++    marks_done = 1'b1;
++    marks_armed = 1'b0;
++  end
++
 +  task automatic blanked_frames(settings_t s, int count, int blanking, bit wait_required, string name);
-+    longint frame_end[$];
-+    longint frame_start[$];
-+    int waiting_ends;
-+    int needed_ends;
-+    bit marks_done;
 +    int need;
 +    int base;
 +    int polls;
@@ -323,22 +346,14 @@
 +    waiting_ends = 0;
 +    needed_ends = 0;
 +    longest_ready_span = 0;
-+    marks_done = 1'b0;
 +    idle_before = idle_in_frame_cycles;
-+
-+    fork
-+      begin : frame_marks
-+        for (int i = 0; i < count; i++) begin
-+          wait_accepted(base + i + 1);
-+          frame_start.push_back(clk_cycle);
-+          while (input_frame != null) @(posedge clk);
-+          frame_end.push_back(clk_cycle);
-+          if (output_waits_at(base + i, need)) waiting_ends++;
-+          if (output_before(base + i, need)) needed_ends++;
-+        end
-+        marks_done = 1'b1;
-+      end
-+    join_none
++    frame_start.delete();
++    frame_end.delete();
++    marks_base = base;
++    marks_count = count;
++    marks_need = need;
++    marks_done = 1'b0;
++    marks_armed = 1'b1;
 +
 +    polls = 0;
 +    blank_polls = 0;
@@ -670,7 +685,7 @@
    endtask
  
    // VIDEO SOURCE
-@@ -465,6 +496,8 @@
+@@ -468,6 +499,8 @@
      end
  
      input_frame.put_beat(input_row, input_beat, left, right);
@@ -679,7 +694,7 @@
      if (input_row == input_frame.height - 1 && input_beat == 1 && previous_frame_in_output(input_frame.number))
        fail($sformatf("frame %0d: second beat of its last source line accepted while its settings wait for frame %0d",
                       input_frame.number, input_frame.number - 1));
-@@ -959,6 +992,7 @@
+@@ -965,6 +998,7 @@
      line_compare = 1'b0;
      programmed = reset_settings();
      expected_error = '0;
@@ -687,7 +702,7 @@
      if (coefficient_write_open >= 0) begin
        for (int set = 0; set < 2; set++) begin
          if (coefficient_write_open < 64) coef_sets[set].hknown[coefficient_write_open] = 1'b0;
-@@ -1310,7 +1344,7 @@
+@@ -1338,7 +1372,7 @@
    task automatic expect_errors(string where);
      logic [31:0] data;
      reg_read(ADDR_ERROR, data);
