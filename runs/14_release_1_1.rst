@@ -281,6 +281,45 @@ Every proof has a broken case that must fail, and all of them run in ``make ci``
      - 19 of 20
      - 19 of 20
 
+Stepping A's sign-off on the new bench
+--------------------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage,gatesim -j 3`` on
+stepping A with the bench of this release (stepping A's layout is release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines, branches
+     - Gate-level
+     - Mutants (all, control)
+   * - ``scl_pipe``
+     - PASS, 15 of 15
+     - 99.6%, 99.4%
+     - PASS, 24 of 24
+     - 29 of 30 (96.7%), 18 of 20
+   * - ``pawpaw_scl``
+     - PASS, 16 of 16
+     - 99.3%, 99.1%
+     - PASS, 24 of 24
+     - 27 of 30 (90%), 19 of 20
+
+The workload's figures are unchanged (``bench_cycles=10244``, 236.1 and 212.4
+Mpixel/s), so release 1.0's recorded figures still hold for stepping A.
+
+Bench build time
+----------------
+
+The first underrun test ran its frame marks as a ``fork ... join_none`` inside
+its task. Verilator then no longer inlined the testbench into its root: one C++
+file of 25 MB took over 30 minutes at ``-O1`` in each of stepping B's bench
+builds, against about 6 minutes for stepping A's. A first full sign-off run of
+``scl_pipe_b`` was stopped for it. The marks now run in an ``always`` block
+that the task arms, the build is back to the root form, and stepping B's bench
+passes in 121 s (pipe) and 122 s (top) including the build.
+
 Bench accounting
 ----------------
 
