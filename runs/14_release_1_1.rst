@@ -337,9 +337,38 @@ leaves the workload's last frame open and fails::
 Its bench build takes about 29 minutes, so it is in neither ``make ci`` nor
 ``make signoff``.
 
+Sign-off runs on this build
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Main figures
+   * - ``signoff run signoff/scl_pipe_b.toml`` (full)
+     - SIGNOFF PASS, 31 checks (record 17 of 17)
+     - setup +0.021 ns, hold +0.054 ns, IR 0.097%, 51.8 mW, lines 99.6%,
+       branches 99.4%, mutants 29 of 30 and 18 of 20
+   * - ``signoff run signoff/pawpaw_scl_b.toml --record`` (full)
+     - TOPB-VERDICT
+     - TOPB-FIGURES
+   * - an earlier ``--only`` run of ``pawpaw_scl_b`` without bench
+     - stopped being useful: DRC was killed by the kernel's out-of-memory
+       killer (11 GB for one extra deck, four decks beside a pipe sign-off
+       run and a CI run), and its LVS and levels read a pipe report that the
+       pipe's new run was rewriting
+     - none taken from it
+
+The top's full run is the last one started; nothing else heavy ran beside its
+DRC.
+
 Open
 ----
 
 - The clean ``make signoff`` of the release commit has not run. Stepping B's
-  full sign-off runs below were made on this build, not from a clean clone.
-- SIGNOFF-RUNS
+  full sign-off runs above were made on this build, not from a clean clone, and
+  the ``--release`` runs, the hand-off of stepping B and stepping A's full runs
+  on the new bench were not run here.
+- Top mutant 3 has no test; top mutant 4 is proved only under an unproved
+  condition (see Mutants).

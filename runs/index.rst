@@ -261,3 +261,21 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router and decks)
      - unchanged
+   * - 14_release_1_1, stepping B rebuilt on this build
+     - scl_pipe_b
+     - sign-off PASS
+     - +0.021
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 14_release_1_1
+     - pawpaw_scl_b
+     - TOPB-INDEX-STAGE
+     - TOPB-INDEX-WNS
+     - 0
+     - TOPB-INDEX-HOLD
+     - n/a
+     - 0 (router)
+     - unchanged
