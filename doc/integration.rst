@@ -8,7 +8,9 @@ ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
 Figures below are the sign-off figures of release 1.0 (run record "Release 1.0
-from a clean checkout"), for stepping A unless stepping B is named. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
+from a clean checkout"), for stepping A unless stepping B is named. Stepping B's
+top of release 1.1 reads setup +0.446 ns and hold +0.025 ns at sign-off (run
+record "Release 1.1"). Stepping B keeps stepping A's base layers, placement, clock tree, pins and
 outline, so the figures that depend on those are the same for both steppings.
 
 Steppings

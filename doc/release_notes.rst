@@ -35,8 +35,11 @@ Status
 ~~~~~~
 
 Release 1.1 is not signed off yet: the one ``make signoff`` from a clean
-checkout of its commit has not run. The runs made on the development build are
-in the run record "Release 1.1". Top mutant 3 has no test, and top mutant 4 is
+checkout of its commit has not run. On the development build, with the design
+and bench of the release, full ``signoff run`` gave SIGNOFF PASS for
+``scl_pipe_b`` (31 checks) and ``pawpaw_scl_b`` (31 checks, its figures
+recorded: setup +0.446 ns, hold +0.025 ns). Those runs are in the run record
+"Release 1.1". Top mutant 3 has no test, and top mutant 4 is
 proved only under a condition that is not proved.
 
 Release 1.0

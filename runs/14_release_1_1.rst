@@ -351,8 +351,10 @@ Sign-off runs on this build
      - setup +0.021 ns, hold +0.054 ns, IR 0.097%, 51.8 mW, lines 99.6%,
        branches 99.4%, mutants 29 of 30 and 18 of 20
    * - ``signoff run signoff/pawpaw_scl_b.toml --record`` (full)
-     - TOPB-VERDICT
-     - TOPB-FIGURES
+     - SIGNOFF PASS, 31 checks, figures recorded
+     - setup +0.446 ns, hold +0.025 ns (fast) and +0.079 ns (slow), IR
+       0.167%, 124.8 mW, lines 99.3%, branches 99.1%, mutants 27 of 30 and 19
+       of 20, 10,600 cells synthesized from the patched RTL
    * - an earlier ``--only`` run of ``pawpaw_scl_b`` without bench
      - stopped being useful: DRC was killed by the kernel's out-of-memory
        killer (11 GB for one extra deck, four decks beside a pipe sign-off

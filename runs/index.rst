@@ -272,10 +272,10 @@ router's total; DRC is the detailed router's count.
      - unchanged
    * - 14_release_1_1
      - pawpaw_scl_b
-     - TOPB-INDEX-STAGE
-     - TOPB-INDEX-WNS
+     - sign-off PASS (record run)
+     - +0.446
      - 0
-     - TOPB-INDEX-HOLD
+     - +0.025
      - n/a
      - 0 (router)
      - unchanged

@@ -23,14 +23,14 @@ pawpaw_scl_b,core_area_um2,4.42772e+06
 pawpaw_scl_b,die_area_um2,4.59422e+06
 pawpaw_scl_b,excepted_endpoints,992
 pawpaw_scl_b,exceptions,20
-pawpaw_scl_b,hold_slack_ns,0.019194
+pawpaw_scl_b,hold_slack_ns,0.024888
 pawpaw_scl_b,max_delays_ns,68.47
 pawpaw_scl_b,period_ns,8.47
-pawpaw_scl_b,power_mw,124.844
-pawpaw_scl_b,setup_slack_ns,0.481082
-pawpaw_scl_b,synth_cells,10764
+pawpaw_scl_b,power_mw,124.846
+pawpaw_scl_b,setup_slack_ns,0.445828
+pawpaw_scl_b,synth_cells,10600
 pawpaw_scl_b,timed_endpoints,9968
-pawpaw_scl_b,wire_length_um,1.14154e+06
+pawpaw_scl_b,wire_length_um,1.14386e+06
 scl_pipe,bench_cycles,10244
 scl_pipe,bench_pair_mpixel_per_s,236.1
 scl_pipe,bench_pair_mpixel_per_s_frame,212.4

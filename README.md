@@ -38,7 +38,7 @@ Until it passes, release 1.0 (commit a00dcdf) is the last release signed off.
 | `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks), `--release` PASS | layout unchanged; bench, coverage, gate-level and mutants pass on the new bench (`--only`) |
 | `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks), `--release` PASS | layout unchanged; bench, coverage, gate-level and mutants pass on the new bench (`--only`) |
 | `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks), `--release` PASS | SIGNOFF PASS (31 checks), full run; `--release` not run |
-| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks), `--release` PASS | TOPB-VERDICT; `--release` not run |
+| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks), `--release` PASS | SIGNOFF PASS (31 checks), full run with `--record`; `--release` not run |
 
 **RTL freeze** is declared at commit c2e8c48 and holds for stepping A. Stepping B's
 RTL is stepping A's with the patches in `eco/`.
@@ -52,18 +52,18 @@ specification's uncertainty.
 
 | Target | Specification | Stepping A (release 1.0) | Stepping B (this build) | Run |
 | --- | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top TOPB-SETUP; flat +0.031 ns | runs/13, runs/14, `make check-flat-timing` and `-b` |
-| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top TOPB-HOLD; flat +0.157 / +0.025 ns | runs/13, runs/14 |
+| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.446 ns; flat +0.031 ns | runs/13, runs/14, `make check-flat-timing` and `-b` |
+| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top +0.079 / +0.025 ns; flat +0.157 / +0.025 ns | runs/13, runs/14 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | 212.4 on the bench's small frames | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | 11, over 13 cases, with ERROR read 0 after each | `make check-latency` and `-b` |
 | Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,863 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/14 |
 | Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | as A | sign-off goals |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | as A; changes Metal1 to Metal5 and Via1 to Via4 only | layout checks and their stepping B twins, XOR report |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top TOPB-COVERAGE | runs/14 |
-| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 19 (new bench) | pipe 29 and 18, top TOPB-MUTANTS | runs/14 |
-| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top TOPB-IR | runs/13, runs/14 |
-| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top TOPB-POWER | runs/13, runs/14 |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/14 |
+| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 19 (new bench) | pipe 29 and 18, top 27 and 19 | runs/14 |
+| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top 0.167% | runs/13, runs/14 |
+| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/13, runs/14 |
 | Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 108.7 um) | 19 used a pipe, 27 at the top | `make pipe-spares-check top-spares-check` |
 | Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, `make check-eco-proofs` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | as A, on B's netlists | `make check-scan-pipe check-scan-top` and `-b` |
