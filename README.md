@@ -81,7 +81,8 @@ Closed for release 1.1, on this build (`runs/14_release_1_1.rst`):
 - Stepping B's underrun flag: tests first (three of the five underrun tests failed on
   the earlier patch and all pass now), the patched RTL, 26 spare gates and the spare
   flop proved against it, the flag's eight cycle rules, the stage at the top with its
-  changed paths met, and sign-off's equivalence and RTL checks on the routed top.
+  changed paths met, and SIGNOFF PASS of both stepping B configurations in full runs on
+  this build (the top's figures recorded).
 - The patches name stepping A by register and load queries; `make check-eco-renamed`
   maps them onto a copy of stepping A whose generated names all differ.
 - Stepping B's own checks in `make signoff`: flat timing, four-state, latency, scan,
