@@ -27,7 +27,7 @@ include flow/signoff.mk
 CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-place top-check early-top check-latency check-fourstate \
   spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken \
   check-area-stage check-area-stage-broken check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken \
-  check-hacc-pace check-hacc-pace-broken check-coef-write check-coef-write-broken \
+  check-hacc-pace check-hacc-pace-broken check-coef-write check-coef-write-broken check-lockstep check-lockstep-broken check-lockstep-b \
   bench-stepb flag-rules flag-rules-broken
 
 ci: $(CI_TARGETS)

@@ -3,7 +3,8 @@ CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-area-stage check-area-stage-broken \
   check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken check-underrun-broken \
-  check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken check-coef-write check-coef-write-broken
+  check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken check-coef-write check-coef-write-broken \
+  check-lockstep check-lockstep-broken check-lockstep-b
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -88,8 +89,9 @@ check-bench-accounting-broken:
 
 # REPEATED COEFFICIENT WRITES
 # A left store that writes its word again while the request stays high changes no store word and
-# no cycle of the coefficient buffer, given that both pipes read their stores in the same cycles.
-# The case lets a coefficient write execute while the buffer is busy, and its proof must fail.
+# no cycle of the coefficient buffer, given that both pipes read their stores in the same cycles
+# (which check-lockstep proves). The case lets a coefficient write execute while the buffer is
+# busy, and its proof must fail.
 check-coef-write:
 	bash tests/coef_write/run.sh $(CHECKS_BUILD)/coef_write
 
@@ -98,3 +100,20 @@ check-coef-write-broken:
 	bash tests/coef_write/run.sh $(CHECKS_BUILD)/coef_write_broken tests/cases/coef_write/write_while_busy.sed \
 	  > $(CHECKS_BUILD)/coef_write_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/coef_write_broken.log; \
 	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/coef_write_broken.log
+
+# LOCK STEP OF THE PIPES' COEFFICIENT READS
+# Both pipes' accumulators and coefficient stores as the top wires them: after reset both raise
+# h_read and v_request in the same cycles, for any settings and any line counts of the write
+# side. The case paces each pipe by its own store words only, and its proof must fail.
+check-lockstep:
+	bash tests/lockstep/run.sh $(CHECKS_BUILD)/lockstep
+
+check-lockstep-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/lockstep/run.sh $(CHECKS_BUILD)/lockstep_broken tests/cases/lockstep/own_pace.sed \
+	  > $(CHECKS_BUILD)/lockstep_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/lockstep_broken.log; \
+	  test $$status -eq 1 && grep -q "returned FAIL" $(CHECKS_BUILD)/lockstep_broken.log
+
+# The same proof on stepping B's patched sources (phase rounding changes only h_phase).
+check-lockstep-b: stepb-source
+	bash tests/lockstep/run.sh $(CHECKS_BUILD)/lockstep_b "" $(CURDIR)/$(STEPB_RTL)
