@@ -4,7 +4,8 @@ CHECKS_BUILD := $(CURDIR)/build/checks
 .PHONY: check-latency check-fourstate check-seam-go check-seam-go-broken check-area-stage check-area-stage-broken \
   check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken check-underrun-broken \
   check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken check-coef-write check-coef-write-broken \
-  check-lockstep check-lockstep-broken check-lockstep-b
+  check-lockstep check-lockstep-broken check-lockstep-b \
+  check-hlast-stable check-hlast-stable-broken check-hlast-stable-b
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -117,3 +118,20 @@ check-lockstep-broken:
 # The same proof on stepping B's patched sources (phase rounding changes only h_phase).
 check-lockstep-b: stepb-source
 	bash tests/lockstep/run.sh $(CHECKS_BUILD)/lockstep_b "" $(CURDIR)/$(STEPB_RTL)
+
+# H_LAST WHILE A PIPE IS BUSY
+# check-emit-select proves pipe mutant 13 given that h_last holds while the accumulator is busy.
+# This proves that condition at the top: the sequencer with one pipe's port registers and
+# accumulators, the other pipe free. The case lets the sequencer return to idle on stale idle
+# flags (no quiet cycles after a start), and its proof must fail.
+check-hlast-stable:
+	bash tests/hlast_stable/run.sh $(CHECKS_BUILD)/hlast_stable
+
+check-hlast-stable-broken:
+	mkdir -p $(CHECKS_BUILD)
+	bash tests/hlast_stable/run.sh $(CHECKS_BUILD)/hlast_stable_broken tests/cases/hlast_stable/no_quiet.sed \
+	  > $(CHECKS_BUILD)/hlast_stable_broken.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/hlast_stable_broken.log; \
+	  test $$status -eq 1 && grep -q "failed assertion" $(CHECKS_BUILD)/hlast_stable_broken.log
+
+check-hlast-stable-b: stepb-source
+	bash tests/hlast_stable/run.sh $(CHECKS_BUILD)/hlast_stable_b "" $(CURDIR)/$(STEPB_RTL)
