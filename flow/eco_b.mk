@@ -142,15 +142,15 @@ check-eco-broken: $(PIPE_BUILD)/6_final.odb
 	[ $$failed -eq 0 ]
 
 # A patch that slows one of stepping A's tightest paths must fail the timing of the changed paths,
-# after a full route and extraction (about 8 minutes).
+# after a full route and extraction (about 8 minutes). Six inverters go in front of the D pin of
+# u_vfilt/carry_vector[4][11], whose setup slack at the slow corner is among the smallest of the
+# pipe (+0.031 ns in release 1.0's sign-off); the patch names the flop by a query.
 check-eco-timing-broken: $(PIPE_BUILD)/6_final.odb
 	@mkdir -p $(ECO_BROKEN_DIR)
-	ECO_DB=$(PIPE_BUILD)/6_final.odb ECO_PATCH=$(ECO_BROKEN_DIR)/slow_path.json \
-	  $(ECO_OPENROAD) tests/cases/eco/slow_path.tcl > $(ECO_BROKEN_DIR)/slow_path_patch.log 2>&1
 	@ECO_LEVEL=scl_pipe ECO_START=$(PIPE_BUILD) ECO_BUILD=$(ECO_BROKEN_DIR)/slow_path \
-	  ECO_PATCHES=$(ECO_BROKEN_DIR)/slow_path.json QT_QPA_PLATFORM=offscreen \
+	  ECO_PATCHES=tests/cases/eco/slow_path.json QT_QPA_PLATFORM=offscreen \
 	  $(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_BROKEN_DIR)/slow_path.log 2>&1; status=$$?; \
-	  grep -E '^changed paths' $(ECO_BROKEN_DIR)/slow_path.log; \
+	  grep -E '^(query|changed paths)' $(ECO_BROKEN_DIR)/slow_path.log; \
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL changed paths met at both corners' $(ECO_BROKEN_DIR)/slow_path.log; then \
 	    echo "check-eco-timing-broken: the slow patch exited $$status without the timing failure"; exit 1; fi; \
 	  echo "check-eco-timing-broken: the slow patch failed the timing check, as it must"
