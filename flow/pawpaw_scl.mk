@@ -11,7 +11,8 @@ TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 TOP_ORFS_RESULTS := $(abspath $(TOP_BUILD))/orfs/results/ihp-sg13g2/pawpaw_scl/base
 TOP_ORFS_REPORTS := $(abspath $(TOP_BUILD))/orfs/reports/ihp-sg13g2/pawpaw_scl/base
-TOP_ORFS := $(MAKE) -C $(FLOW_HOME) \
+# -j1 for the flow's make, as for the pipe (flow/scl_pipe.mk).
+TOP_ORFS := $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
   WORK_HOME=$(abspath $(TOP_BUILD))/orfs \
   PIPE_VIEWS=$(abspath $(TOP_MACRO_VIEWS)) \

@@ -14,7 +14,9 @@ export PIPE_BUILD PIPE_SDC PIPE_DONT_USE PIPE_VIEW_DB
 
 # The platform lists sg13g2_slgcp_1 as do-not-use, and a command-line value is the only one that
 # replaces the platform's list, so the explicit clock gates stay legal in every stage.
-PIPE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/scl_pipe/config.mk \
+# The flow's make runs with -j1: its rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets
+# without grouping them, so under the jobs of make signoff it could start synthesis twice at once.
+PIPE_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/scl_pipe/config.mk \
   WORK_HOME=$(CURDIR)/$(PIPE_BUILD)/orfs NUM_CORES=$(PIPE_THREADS) DONT_USE_CELLS="$(PIPE_DONT_USE)" \
   VERILOG_FILES="$(abspath $(PIPE_VERILOG))"
 
