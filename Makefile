@@ -28,7 +28,7 @@ CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-pl
   spares-placed check-layout-broken check-xor-broken check-seam-go check-seam-go-broken \
   check-area-stage check-area-stage-broken check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken \
   check-hacc-pace check-hacc-pace-broken check-coef-write check-coef-write-broken check-lockstep check-lockstep-broken check-lockstep-b \
-  check-hlast-stable check-hlast-stable-broken check-hlast-stable-b \
+  check-hlast-stable check-hlast-stable-broken check-hlast-stable-b check-mutant-proofs-b \
   bench-stepb flag-rules flag-rules-broken
 
 ci: $(CI_TARGETS)

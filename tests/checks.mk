@@ -5,7 +5,7 @@ CHECKS_BUILD := $(CURDIR)/build/checks
   check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken check-underrun-broken \
   check-hacc-pace check-hacc-pace-broken check-bench-accounting-broken check-coef-write check-coef-write-broken \
   check-lockstep check-lockstep-broken check-lockstep-b \
-  check-hlast-stable check-hlast-stable-broken check-hlast-stable-b
+  check-hlast-stable check-hlast-stable-broken check-hlast-stable-b check-mutant-proofs-b
 
 check-latency:
 	bash tests/latency/run.sh $(CHECKS_BUILD)/latency
@@ -135,3 +135,16 @@ check-hlast-stable-broken:
 
 check-hlast-stable-b: stepb-source
 	bash tests/hlast_stable/run.sh $(CHECKS_BUILD)/hlast_stable_b "" $(CURDIR)/$(STEPB_RTL)
+
+# MUTANT PROOFS ON STEPPING B
+# Stepping B's draws leave the same survivors as stepping A's, on the patched sources. Each proof
+# above runs again on those sources (PROOF_RTL); an undriven input that the patches add to a
+# module is free in the proof.
+check-mutant-proofs-b: stepb-source
+	@failed=0; \
+	for proof in emit_select area_stage valid_reset hacc_pace coef_write seam_go; do \
+	  PROOF_RTL=$(CURDIR)/$(STEPB_RTL) bash tests/$$proof/run.sh $(CHECKS_BUILD)/$${proof}_b \
+	    > $(CHECKS_BUILD)/$${proof}_b.log 2>&1 || failed=1; \
+	  echo "stepping B, $$proof: $$(tail -1 $(CHECKS_BUILD)/$${proof}_b.log)"; \
+	done; \
+	[ $$failed -eq 0 ]

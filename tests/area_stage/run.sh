@@ -2,6 +2,8 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# PROOF_RTL names another source folder (stepping B's patched copy); rtl/ by default.
+RTL=${PROOF_RTL:-$ROOT/rtl}
 OUT=$1
 EDIT=${2:-}
 
@@ -11,15 +13,15 @@ mkdir -p "$OUT"
 # DESIGN UNDER PROOF
 # A case edits a copy of the vertical accumulator, and the edit must change exactly one line.
 # The state code of FOLD is written into the property, so it must still be 4.
-cp "$ROOT/rtl/scl_vacc.v" "$ROOT/rtl/scl_hacc.v" "$OUT/"
+cp "$RTL/scl_vacc.v" "$RTL/scl_hacc.v" "$OUT/"
 if [ -n "$EDIT" ]; then
   sed -i -f "$EDIT" "$OUT/scl_vacc.v"
-  changed=$(diff "$ROOT/rtl/scl_vacc.v" "$OUT/scl_vacc.v" | grep -c '^>')
+  changed=$(diff "$RTL/scl_vacc.v" "$OUT/scl_vacc.v" | grep -c '^>')
   if [ "$changed" -ne 1 ]; then
     echo "AREA PROOF FAIL: $EDIT changed $changed lines of scl_vacc, 1 expected"
     exit 1
   fi
-  diff "$ROOT/rtl/scl_vacc.v" "$OUT/scl_vacc.v" | grep '^[<>]'
+  diff "$RTL/scl_vacc.v" "$OUT/scl_vacc.v" | grep '^[<>]'
 fi
 if ! grep -q "localparam FOLD  = 3'd4;" "$OUT/scl_vacc.v"; then
   echo "AREA PROOF FAIL: FOLD is no longer state 4"

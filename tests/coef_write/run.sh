@@ -2,6 +2,8 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# PROOF_RTL names another source folder (stepping B's patched copy); rtl/ by default.
+RTL=${PROOF_RTL:-$ROOT/rtl}
 OUT=$1
 EDIT=${2:-}
 
@@ -11,16 +13,16 @@ mkdir -p "$OUT"
 # DESIGN UNDER PROOF
 # A case edits a copy of the register file, and the edit must change exactly one line.
 for module in scl_clk_gate scl_sync scl_regs scl_seam scl_coef; do
-  cp "$ROOT/rtl/$module.v" "$OUT/"
+  cp "$RTL/$module.v" "$OUT/"
 done
 if [ -n "$EDIT" ]; then
   sed -i -f "$EDIT" "$OUT/scl_regs.v"
-  changed=$(diff "$ROOT/rtl/scl_regs.v" "$OUT/scl_regs.v" | grep -c '^>')
+  changed=$(diff "$RTL/scl_regs.v" "$OUT/scl_regs.v" | grep -c '^>')
   if [ "$changed" -ne 1 ]; then
     echo "COEFFICIENT WRITE PROOF FAIL: $EDIT changed $changed lines of scl_regs, 1 expected"
     exit 1
   fi
-  diff "$ROOT/rtl/scl_regs.v" "$OUT/scl_regs.v" | grep '^[<>]'
+  diff "$RTL/scl_regs.v" "$OUT/scl_regs.v" | grep '^[<>]'
 fi
 
 # PROOF

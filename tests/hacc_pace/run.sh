@@ -2,6 +2,8 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# PROOF_RTL names another source folder (stepping B's patched copy); rtl/ by default.
+RTL=${PROOF_RTL:-$ROOT/rtl}
 OUT=$1
 EDIT=${2:-}
 
@@ -10,15 +12,15 @@ mkdir -p "$OUT"
 
 # DESIGN UNDER PROOF
 # A case edits a copy of the accumulator, and the edit must change exactly one line.
-cp "$ROOT/rtl/scl_hacc.v" "$OUT/scl_hacc.v"
+cp "$RTL/scl_hacc.v" "$OUT/scl_hacc.v"
 if [ -n "$EDIT" ]; then
   sed -i -f "$EDIT" "$OUT/scl_hacc.v"
-  changed=$(diff "$ROOT/rtl/scl_hacc.v" "$OUT/scl_hacc.v" | grep -c '^>')
+  changed=$(diff "$RTL/scl_hacc.v" "$OUT/scl_hacc.v" | grep -c '^>')
   if [ "$changed" -ne 1 ]; then
     echo "PACE PROOF FAIL: $EDIT changed $changed lines of scl_hacc, 1 expected"
     exit 1
   fi
-  diff "$ROOT/rtl/scl_hacc.v" "$OUT/scl_hacc.v" | grep '^[<>]'
+  diff "$RTL/scl_hacc.v" "$OUT/scl_hacc.v" | grep '^[<>]'
 fi
 
 # PROOF

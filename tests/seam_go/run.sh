@@ -2,6 +2,8 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# PROOF_RTL names another source folder (stepping B's patched copy); rtl/ by default.
+RTL=${PROOF_RTL:-$ROOT/rtl}
 OUT=$1
 EDIT=${2:-}
 
@@ -11,15 +13,15 @@ mkdir -p "$OUT"
 # DESIGN UNDER PROOF
 # A case edits a copy of the sequencer, and the edit must change exactly one line. The
 # state code of LINES is written into the property, so it must still be 6.
-cp "$ROOT/rtl/scl_seam.v" "$OUT/scl_seam.v"
+cp "$RTL/scl_seam.v" "$OUT/scl_seam.v"
 if [ -n "$EDIT" ]; then
   sed -i -f "$EDIT" "$OUT/scl_seam.v"
-  changed=$(diff "$ROOT/rtl/scl_seam.v" "$OUT/scl_seam.v" | grep -c '^>')
+  changed=$(diff "$RTL/scl_seam.v" "$OUT/scl_seam.v" | grep -c '^>')
   if [ "$changed" -ne 1 ]; then
     echo "SEAM PROOF FAIL: $EDIT changed $changed lines of scl_seam, 1 expected"
     exit 1
   fi
-  diff "$ROOT/rtl/scl_seam.v" "$OUT/scl_seam.v" | grep '^[<>]'
+  diff "$RTL/scl_seam.v" "$OUT/scl_seam.v" | grep '^[<>]'
 fi
 if ! grep -q "localparam \[2:0\] LINES = 3'd6;" "$OUT/scl_seam.v"; then
   echo "SEAM PROOF FAIL: LINES is no longer state 6"

@@ -2,6 +2,8 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+# PROOF_RTL names another source folder (stepping B's patched copy); rtl/ by default.
+RTL=${PROOF_RTL:-$ROOT/rtl}
 OUT=$1
 EDIT=${2:-}
 
@@ -11,17 +13,17 @@ mkdir -p "$OUT"
 # DESIGN UNDER PROOF
 # A case edits a copy of the vertical filter, and the edit must change exactly one line. The
 # property builds the read gate's enable as scl_pipe does, so that line must still be there.
-cp "$ROOT/rtl/scl_vfilt.v" "$ROOT/rtl/scl_clk_gate.v" "$OUT/"
+cp "$RTL/scl_vfilt.v" "$RTL/scl_clk_gate.v" "$OUT/"
 if [ -n "$EDIT" ]; then
   sed -i -f "$EDIT" "$OUT/scl_vfilt.v"
-  changed=$(diff "$ROOT/rtl/scl_vfilt.v" "$OUT/scl_vfilt.v" | grep -c '^[<>]')
+  changed=$(diff "$RTL/scl_vfilt.v" "$OUT/scl_vfilt.v" | grep -c '^[<>]')
   if [ "$changed" -lt 1 ] || [ "$changed" -gt 2 ]; then
     echo "RESET PROOF FAIL: $EDIT changed $changed diff lines of scl_vfilt, one line expected"
     exit 1
   fi
-  diff "$ROOT/rtl/scl_vfilt.v" "$OUT/scl_vfilt.v" | grep '^[<>]'
+  diff "$RTL/scl_vfilt.v" "$OUT/scl_vfilt.v" | grep '^[<>]'
 fi
-if ! grep -q "^  assign read_gate_enable = datapath_enable | ~rst_n;$" "$ROOT/rtl/scl_pipe.v"; then
+if ! grep -q "^  assign read_gate_enable = datapath_enable | ~rst_n;$" "$RTL/scl_pipe.v"; then
   echo "RESET PROOF FAIL: scl_pipe no longer opens the read gate with datapath_enable | ~rst_n"
   exit 1
 fi
