@@ -7,10 +7,10 @@ its south edge in the neighbour's pin order, and APB, clocks, resets and test
 ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-Figures below are the sign-off figures of release 1.0 (run record "Release 1.0
-from a clean checkout"), for stepping A unless stepping B is named. Stepping B's
-top of release 1.1 reads setup +0.446 ns and hold +0.025 ns at sign-off (run
-record "Release 1.1"). Stepping B keeps stepping A's base layers, placement, clock tree, pins and
+Figures below are the sign-off figures of release 1.1's clean run (run record
+"Release 1.1 from a clean checkout"), for stepping A unless stepping B is named;
+stepping A's equal release 1.0's. Stepping B's top of release 1.1 reads setup
++0.446 ns and hold +0.025 ns at sign-off. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
 outline, so the figures that depend on those are the same for both steppings.
 
 Steppings
@@ -337,4 +337,4 @@ Not signed off, or signed off with a thin margin
   own wires on ``vin_eol`` and the other inputs can add to these ratios where
   they join below the layer of the chip's driver or diode.
 * A dynamic (vectored) drop was not analysed.
-* The state of each sign-off run, with its commit, is in the README (Status).
+* The state of each sign-off run, with its commit, is in the README (Release 1.1).

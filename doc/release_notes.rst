@@ -29,18 +29,92 @@ What changed since 1.0, and why
   TopMetal1, TopVia2, TopMetal2 and every layer from Activ through Cont are
   stepping A's.
 * The bench kills two more of the pipe's mutants and counts the frames of every
-  run; five surviving mutants are proved equivalent by the project's own proofs.
+  run. The other surviving mutants but one are proved equivalent on the
+  unmodified design by the project's own proofs, at both steppings: pipe 13,
+  91 and 107, and top 4, 25 and 99, with the conditions of pipe 13 (``h_last``
+  held while a pipe is busy) and top 4 (both pipes reading their coefficient
+  stores in the same cycles) proved at the top. Top mutant 3 has no test: it
+  can only start a line up to two cycles early, measured, with no pixel
+  changed (run record "Release 1.1 from a clean checkout").
+* The stepping B stage's timing failure case now names its flop by query, and
+  the flow's make runs with ``-j1`` at both levels, so that synthesis cannot
+  start twice under ``make signoff``'s jobs.
 
-Status
-~~~~~~
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is not signed off yet: the one ``make signoff`` from a clean
-checkout of its commit has not run. On the development build, with the design
-and bench of the release, full ``signoff run`` gave SIGNOFF PASS for
-``scl_pipe_b`` (31 checks) and ``pawpaw_scl_b`` (31 checks, its figures
-recorded: setup +0.446 ns, hold +0.025 ns). Those runs are in the run record
-"Release 1.1". Top mutant 3 has no test, and top mutant 4 is
-proved only under a condition that is not proved.
+Release 1.1 is commit 71531ea of the repository. One ``make signoff`` from a
+clean clone of it, with an empty build folder, ran from 23:37:32 UTC on
+2026-12-26 to 02:20:16 UTC on 2026-12-27 (2 hours 43 minutes): 36 steps, all
+passed. It synthesized and laid out both levels of stepping A, built stepping B
+from stepping A's routed databases, ran ``signoff run`` and ``signoff run
+--release`` on the four configurations, and ran the project's own checks on
+both steppings. Two earlier clean runs of the release candidate were stopped on
+failures that the commit fixes; the run record "Release 1.1 from a clean
+checkout" lists them with the steps, results and run times.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run``
+     - ``signoff run --release``
+   * - ``scl_pipe`` (A)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``pawpaw_scl`` (A)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``scl_pipe_b`` (B)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``pawpaw_scl_b`` (B)
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+
+Main figures (setup at the slow corner, hold at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+   * - setup slack, pipe and top
+     - +0.021 ns, +0.483 ns
+     - +0.021 ns, +0.446 ns
+   * - hold slack, pipe and top
+     - +0.052 ns, +0.019 ns
+     - +0.054 ns, +0.025 ns
+   * - flat timing across both levels, all modes and corners
+     - setup +0.031 ns, hold +0.019 ns
+     - setup +0.031 ns, hold +0.025 ns
+   * - static IR drop, pipe and top
+     - 0.097%, 0.167%
+     - 0.097%, 0.167%
+   * - power at the workload, typical corner, pipe and block
+     - 51.6 mW, 124.3 mW
+     - 51.8 mW, 124.8 mW
+   * - die
+     - 2421.12 x 1897.56 um, 4,594,220 um\ :sup:`2`
+     - as A
+
+Stepping B's changes use 19 spare gates in each pipe (38 on the die) for phase
+rounding, and 26 spare gates with the spare flop at the top for the underrun
+flag. No cell is added, removed, moved or resized, and the layers from Activ
+through Cont are equal to stepping A's at both levels; Metal1 to Metal5 and
+Via1 to Via4 differ.
+
+Open
+~~~~
+
+Top mutant 3 has no test. The cycle model starts every line one cycle early and
+is left as it is. The top's hold margin in stepping A is +0.019 ns, and a
+stricter reading of the kit's antenna deck shows 6 nets over the ratio limit on
+release 1.0's top GDS, as before.
 
 Release 1.0
 -----------

@@ -5,7 +5,8 @@ Stepping A is release 1.0's, unchanged: its RTL, scripts and layout were not
 touched, and its databases here are the third pass's, whose netlists and final
 DEF equal those of release 1.0's clean run. Stepping B was rebuilt from them by
 ``make stepping-b`` on each version of the patches below. The clean ``make
-signoff`` of the release commit has not run yet (see Open).
+signoff`` of the release commit is in ``runs/15_release_1_1_run.rst``, with the
+later proofs for top mutant 4 and pipe mutant 13.
 
 Underrun flag
 -------------
@@ -368,9 +369,11 @@ DRC.
 Open
 ----
 
-- The clean ``make signoff`` of the release commit has not run. Stepping B's
-  full sign-off runs above were made on this build, not from a clean clone, and
-  the ``--release`` runs, the hand-off of stepping B and stepping A's full runs
-  on the new bench were not run here.
-- Top mutant 3 has no test; top mutant 4 is proved only under an unproved
-  condition (see Mutants).
+- The clean ``make signoff`` of the release commit had not run when this record
+  was written; it is in ``runs/15_release_1_1_run.rst``. Stepping B's full
+  sign-off runs above were made on this build, not from a clean clone, and the
+  ``--release`` runs, the hand-off of stepping B and stepping A's full runs on
+  the new bench were not run here.
+- Top mutant 3 has no test; top mutant 4 was proved only under a condition
+  (see Mutants), which ``make check-lockstep`` later proved
+  (``runs/15_release_1_1_run.rst``).

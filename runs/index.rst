@@ -279,3 +279,39 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router)
      - unchanged
+   * - 15_release_1_1_run
+     - scl_pipe
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.052
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 15_release_1_1_run
+     - pawpaw_scl
+     - sign-off and release, both PASS
+     - +0.483
+     - 0
+     - +0.019
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 15_release_1_1_run
+     - scl_pipe_b
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 15_release_1_1_run
+     - pawpaw_scl_b
+     - sign-off and release, both PASS
+     - +0.446
+     - 0
+     - +0.025
+     - n/a
+     - 0 (router and decks)
+     - unchanged

@@ -17,6 +17,20 @@ release notes `doc/release_notes.rst`.
 
 ## Release 1.1
 
+Release 1.1 is commit 71531ea. One `make signoff` from a clean checkout of it signed
+off all four configurations (`runs/15_release_1_1_run.rst`, 2 hours 43 minutes on the build
+machine; the time depends on the machine: release 1.0's run took 2 hours 54 minutes
+here and 5 hours 30 minutes on another machine of the same kind). Later commits add
+`make check-mutant-proofs-b` to CI and change documents; no step of `make signoff` reads
+what they change.
+
+| Configuration | `signoff run` | `signoff run --release` |
+| --- | --- | --- |
+| `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
+| `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
+| `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
+| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
+
 Release 1.1 changes stepping B only: its underrun flag ERROR[8] now records fetch
 starvation and no longer sets while rows drain at the end of a line or frame
 (review row B1; Interface, Underrun flag). Stepping A's RTL, scripts and layout are
@@ -25,46 +39,32 @@ one (top mutant 3) was given a test or a proof, the bench counts the frames of e
 run, the stepping B patches name stepping A by register and load queries instead
 of synthesized names, and `make signoff` runs flat timing, the four-state and latency
 checks, the patch proofs and the mask list on stepping B as well
-(`runs/14_release_1_1.rst`).
-
-**Release 1.1 is not yet signed off from a clean checkout.** The clean `make signoff`
-of the release commit has not run; it takes 3 to 6 hours depending on the machine
-(2 hours 54 minutes for release 1.0 on the build machine, 5 hours 30 minutes on
-another machine of the same kind) and starts at the beginning of the next session.
-Until it passes, release 1.0 (commit a00dcdf) is the last release signed off.
-
-| Configuration | Release 1.0, clean run of a00dcdf | This build, commit 29c721d (release 1.1 candidate) |
-| --- | --- | --- |
-| `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks), `--release` PASS | layout unchanged; bench, coverage, gate-level and mutants pass on the new bench (`--only`) |
-| `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks), `--release` PASS | layout unchanged; bench, coverage, gate-level and mutants pass on the new bench (`--only`) |
-| `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks), `--release` PASS | SIGNOFF PASS (31 checks), full run; `--release` not run |
-| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks), `--release` PASS | SIGNOFF PASS (31 checks), full run with `--record`; `--release` not run |
+(`runs/14_release_1_1.rst`, `runs/15_release_1_1_run.rst`). Release 1.0 (commit
+a00dcdf) stays as it was signed off.
 
 **RTL freeze** is declared at commit c2e8c48 and holds for stepping A. Stepping B's
 RTL is stepping A's with the patches in `eco/`.
 
-Figures below name their run. Stepping A's come from release 1.0's clean run (commit
-a00dcdf, `runs/13_release.rst`), which is still valid for stepping A because nothing
-of it changed; stepping B's come from this build's runs on commit 29c721d, whose design,
-bench and flow files are those of this commit (`runs/14_release_1_1.rst`).
-Slack is setup at the slow corner and hold at the fast corner, with the
-specification's uncertainty.
+Figures below come from release 1.1's clean run of commit 71531ea
+(`runs/15_release_1_1_run.rst`). Stepping A's equal release 1.0's (`runs/13_release.rst`),
+since nothing of stepping A changed. Slack is setup at the slow corner and hold at the
+fast corner, with the specification's uncertainty.
 
-| Target | Specification | Stepping A (release 1.0) | Stepping B (this build) | Run |
+| Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.446 ns; flat +0.031 ns | runs/13, runs/14, `make check-flat-timing` and `-b` |
-| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top +0.079 / +0.025 ns; flat +0.157 / +0.025 ns | runs/13, runs/14 |
+| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.446 ns; flat +0.031 ns | runs/15, `make check-flat-timing` and `-b` |
+| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top +0.079 / +0.025 ns; flat +0.157 / +0.025 ns | runs/15 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | 212.4 on the bench's small frames | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | 11, over 13 cases, with ERROR read 0 after each | `make check-latency` and `-b` |
 | Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,863 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/14 |
 | Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | as A | sign-off goals |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | as A; changes Metal1 to Metal5 and Via1 to Via4 only | layout checks and their stepping B twins, XOR report |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/14 |
-| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 19 (new bench) | pipe 29 and 18, top 27 and 19 | runs/14 |
-| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top 0.167% | runs/13, runs/14 |
-| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/13, runs/14 |
-| Spare cells | 3% in clusters within 120 um | pipe 3.30% (149 clusters, worst 117.8 um), top 3.55% (52 clusters, worst 108.7 um) | 19 used a pipe, 27 at the top | `make pipe-spares-check top-spares-check` |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/15 |
+| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 19 | pipe 29 and 18, top 27 and 19 | runs/15 |
+| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top 0.167% | runs/15 |
+| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/15 |
+| Spare cells | 3% in clusters within 120 um | final databases: pipe 3.31% (1,506 of 45,483 cells, 149 clusters, worst 117.8 um), top 3.19% (486 of 15,223, 47 clusters, worst 108.7 um) | 19 used a pipe, 27 at the top | runs/15, `make pipe-spares-check top-spares-check` |
 | Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, `make check-eco-proofs` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | as A, on B's netlists | `make check-scan-pipe check-scan-top` and `-b` |
 
@@ -76,33 +76,47 @@ and modes, every stage of both levels to GDS, the spare clusters with their plac
 report and check, the scan flush, layout, latency, four-state and flat-timing checks,
 the hand-off views of both steppings and the integration notes.
 
-Closed for release 1.1, on this build (`runs/14_release_1_1.rst`):
+Closed for release 1.1 (`runs/14_release_1_1.rst`, `runs/15_release_1_1_run.rst`):
 
+- The clean `make signoff` of commit 71531ea: 36 of 36 steps passed, SIGNOFF PASS and
+  `--release` PASS at all four configurations.
 - Stepping B's underrun flag: tests first (three of the five underrun tests failed on
   the earlier patch and all pass now), the patched RTL, 26 spare gates and the spare
-  flop proved against it, the flag's eight cycle rules, the stage at the top with its
-  changed paths met, and SIGNOFF PASS of both stepping B configurations in full runs on
-  this build (the top's figures recorded).
+  flop proved against it, the flag's eight cycle rules, and the stage at the top with
+  its changed paths met.
 - The patches name stepping A by register and load queries; `make check-eco-renamed`
   maps them onto a copy of stepping A whose generated names all differ.
 - Stepping B's own checks in `make signoff`: flat timing, four-state, latency, scan,
   layout, the patch proofs, and the list of the nine masks and the moved nets in the
   XOR report.
-- Pipe mutants 7 and 16 are killed by new bench checks; pipe 13, 91 and 107 and top 99
-  are proved equivalent (`make check-emit-select check-area-stage check-valid-reset
-  check-hacc-pace`, each with a broken case, all in CI). Every bench run counts its
-  frames and fails when one accepted frame is not compared.
+- Mutants: pipe 7 and 16 are killed by new bench checks; pipe 13, 91 and 107 and top
+  4, 25 and 99, which survive in both steppings' draws, are proved equivalent on the
+  unmodified design (`make check-emit-select check-hlast-stable check-area-stage
+  check-valid-reset check-coef-write check-lockstep check-seam-go check-hacc-pace`,
+  each with a broken case, and on stepping B's sources `make check-mutant-proofs-b
+  check-lockstep-b check-hlast-stable-b`, all in CI). Pipe 13's
+  proof rests on `h_last` holding while a pipe is busy, which `check-hlast-stable`
+  proves at the top; top 4's rests on both pipes reading their coefficient stores in
+  the same cycles, which `check-lockstep` proves. Pipe 107 is proved for resets of two
+  `clk` periods or more (the specification asks for at least 10). Every bench run
+  counts its frames and fails when one accepted frame is not compared.
+- The workload's gap of 10 cycles between output lines against the cycle model's 9 is
+  explained: the accumulator's start cycle decides nothing, and the model lets the
+  first decision fall in it (probe `tests/line_turnaround/run.sh`, outside CI).
 
 Open:
 
-- **The clean `make signoff` of the release commit**, so release 1.1 is not signed off.
-- Top mutant 3 (`ready_left` held high) has no test, and top mutant 4 is proved only
-  under the condition that both pipes read their coefficient stores in the same
-  cycles, which is not proved. Pipe mutant 107 is proved for resets of two `clk`
-  periods or more, and 13 assumes from the RTL that `h_last` holds while a pipe is
-  busy. Sign-off still counts proved mutants as survivors.
-- The workload's limit of 10 cycles between output lines is the measured gap; the
-  cycle model gives 9 and the extra cycle is not explained.
+- Top mutant 3 (`ready_left` held high) has no test. Both pipes' accumulators run in
+  lock step, so it can only start a line while the left pipe's last row is still being
+  written; the seam lag probe measured the left pipe at most 2 cycles behind over 330
+  bench runs, within the three registers between a row's last write and `ready_left`,
+  so no pixel changes and the line only starts up to 2 cycles early. The bound is
+  measured, not proved, and a port check would need an exact cycle model of the read
+  side (`runs/15_release_1_1_run.rst`). Sign-off counts proved mutants as survivors
+  too; its bars are met at both levels.
+- The cycle model starts every line one cycle early (above); it is left as it is,
+  since stepping B's patches also patch it, and the bench's limit stays the measured
+  gap of 10.
 - `make check-bench-accounting-broken` (a 29-minute bench build) is in neither CI nor
   `make signoff`.
 - The top's hold margin at the fast corner is +0.019 ns over the 50 ps uncertainty in
@@ -116,6 +130,9 @@ Open:
 - The stepping B stage judges timing on the changed paths and prints the whole level's
   slack, and its router also moves untouched nets (27 at the top, 28 in the pipe, listed
   in the XOR report); whole-level timing is left to sign-off and flat timing.
+- The test-mode check of pipe mutant 7 rests on the SRAM holding its output while
+  disabled: the kit's model does, and the kit's datasheet shows it only in a timing
+  diagram.
 
 ## Running
 
@@ -130,9 +147,16 @@ its floorplan check and early sign-off, the latency and four-state checks, the s
 rules on both placed databases with the rules' own failure on a database without a
 cluster, the layout check's failure on bad layouts, the mutant proofs (the seam
 sequencer's `go`, the pipe's area bits, tap select and read-side valid reset, the right
-pipe's pace and the coefficient writes), each with its failure on a broken copy, and
-stepping B's bench at both levels on the patched copy with the rules of its underrun
-flag.
+pipe's pace and the coefficient writes) and the proofs of their conditions (the pipes'
+lock step and `h_last` held while a pipe is busy, also on stepping B's sources), each
+with its failure on a broken copy, and stepping B's bench at both levels on the
+patched copy with the rules of its underrun flag.
+
+Two probes run outside CI and `make signoff`, each printing what it measures:
+`tests/seam_lag/run.sh OUT` (the cycles by which the left pipe's rows lag the right's
+at each line start, over the bench's tests and 30 seeds; a 30-minute bench build) and
+`tests/line_turnaround/run.sh OUT` (the left pipe's line events and the output's line
+gaps in the latency bench's first case).
 
 Stepping B is built from the committed stepping A sources and the patches in
 `eco/`. `make stepb-source` writes the patched copy to `build/stepb/src`, `make
