@@ -1,5 +1,5 @@
 Release 1.1: underrun flag, patch queries, mutants and stepping B's checks
-=========================================================================
+==========================================================================
 
 Stepping A is release 1.0's, unchanged: its RTL, scripts and layout were not
 touched, and its databases here are the third pass's, whose netlists and final
