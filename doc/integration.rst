@@ -50,8 +50,9 @@ Clocks and resets
 -----------------
 
 * ``clk`` is 118 MHz (8.47 ns) and ``pclk`` 50 MHz (20 ns). The two are
-  asynchronous, and no phase relation between them is needed. In the ``shift``
-  mode the tester drives both at 25 MHz (40 ns).
+  asynchronous. Each clock may run at its rated period or slower, at any ratio
+  and phase to the other, and ``pclk`` may stop while no APB access is under
+  way. In the ``shift`` mode the tester drives both at 25 MHz (40 ns).
 * The block contains its clock trees. The insertion delay from each clock pin
   to the registers that serve the ports, as sign-off measured it (mean over
   those registers, spread in brackets):

@@ -208,6 +208,7 @@ each pipe takes its words through a four-word write buffer. Beat *i* of a line
      - *i* from Wh − 16 with *i* + Wh odd, except a frame's first beat
 
 A buffer sends one word a cycle to its pipe while it holds a word and a credit.
+A word can be sent from the cycle after it enters the buffer.
 Each pipe has four credits. A sent word's credit can be used again six cycles
 after the cycle in which the word was sent, when the pipe writes the word as
 soon as it arrives.
@@ -218,9 +219,9 @@ pipe, the words in the buffer after this cycle plus the most words that the
 beats still able to transfer may add come to at most four. Those beats are the
 next beat while ``vin_ready`` is low, and the next two while it is high. A beat
 is counted at one word, plus one for a guard word when its index is one that
-carries a guard word for that pipe. Between frames and in the cycle that takes
-a frame's first beat, both beats are counted at two words, and in a frame's last
-source line the second one is.
+carries a guard word for that pipe. Between frames and in the cycle after a
+frame's first beat transfers, both beats are counted at two words, and in a
+frame's last source line the second one is.
 
 A beat's words enter the buffer in the cycle after the beat transfers. In the
 first two source lines of a frame that finds the block idle (no frame in either
@@ -233,11 +234,11 @@ Frames and lines
 ----------------
 
 The block is between frames after reset and after a frame's H lines. In that
-state beats are accepted (unless the pending rule below holds ``vin_ready``
-low), and the first beat that carries ``vin_sof`` while CTRL.ENABLE is 1 starts
-a frame. The frame's settings are captured at that beat, and ENABLE is read
-only there. The frame then takes H source lines. A line ends at the beat with
-``vin_eol`` or at beat Wh − 1, whichever comes first.
+state beats are accepted (unless the flow rule or the pending rule holds
+``vin_ready`` low), and the first beat that carries ``vin_sof`` while
+CTRL.ENABLE is 1 starts a frame. The frame's settings are captured at that beat,
+and ENABLE is read only there. The frame then takes H source lines. A line ends
+at the beat with ``vin_eol`` or at beat Wh − 1, whichever comes first.
 
 Each frame gives E output lines of Dh beats, in the order the frames arrived.
 ``vout_sof`` is high on the first beat of a frame and ``vout_eol`` on the last
@@ -419,8 +420,8 @@ Accesses are 32-bit words. Bits not listed read 0 and ignore writes.
    * - 0
      - active coefficient set
    * - 1
-     - input side in a frame, from the accepted ``vin_sof`` beat to the end of
-       the frame's last source line
+     - input side in a frame, 1 from the second cycle after the accepted
+       ``vin_sof`` beat to the end of the cycle after the frame's last beat
    * - 2
      - output side in a frame, from when it takes the frame's settings (as
        STATUS[3] falls) until the pipes have computed its last output line
@@ -457,8 +458,9 @@ source that offers a beat in each cycle does not show it.
    * - 8
      - reserved, reads 0 (the underrun flag of stepping B)
 
-An error event in the same cycle as a write that clears its bit leaves the bit
-set.
+Bits 0 to 3 are set at the second rising ``clk`` edge after the edge at which
+the beat that causes them transfers. An error event in the same cycle as a write
+that clears its bit leaves the bit set.
 
 Coefficients
 ------------
@@ -481,12 +483,14 @@ Write buffer
 
 A coefficient write enters a one-entry buffer and its access then completes.
 When the buffer is busy (STATUS[4]), a new coefficient write waits with
-``apb_pready`` low until the buffer empties. The buffer empties once both pipes
-have written the word, each in a cycle in which its coefficient store is not
-read. Such cycles are those between output lines, those without an output
-emission, those in which the output side is frozen because ``vout_ready`` has
-held the output, and all cycles while no frame is being output. During a line
-at full rate a second write therefore waits until the line ends.
+``apb_pready`` low until the buffer empties. Only an aligned coefficient write
+waits. A coefficient read or a misaligned access completes without waiting for
+the buffer. The buffer empties once both pipes have written the word, each in a
+cycle in which its coefficient store is not read. Such cycles are those between
+output lines, those without an output emission, those in which the output side
+is frozen because ``vout_ready`` has held the output, and all cycles while no
+frame is being output. During a line at full rate a second write therefore waits
+until the line ends.
 
 Swap
 ~~~~
@@ -626,7 +630,9 @@ opens all clock gates. No chain mixes clocks. With ``test_mode`` high,
 ``vin_ready`` goes high at the first rising ``clk`` edge after ``rst_n`` rises.
 A disabled SRAM keeps its last read word at its output. A frame sent with
 ``test_mode`` high is therefore computed from the line-store and coefficient words
-last read before, whatever its own pixels are.
+last read before, whatever its own pixels are. ``test_mode`` changes only while
+``rst_n`` is asserted, or while no frame is in either side and no output beat is
+on offer.
 
 .. list-table::
    :header-rows: 1
@@ -735,8 +741,7 @@ The set term is the AND of four terms, each taken in the same ``clk`` cycle
        been written to its line stores by the end of cycle *n* − 3. This is
        the pipe's own starvation term.
    * - in frame
-     - STATUS[1] in cycle *n*: 1 from the second cycle after the accepted
-       ``vin_sof`` beat to the end of the cycle after the frame's last beat.
+     - STATUS[1] in cycle *n*.
    * - idle
      - 1 when ``vin_ready`` was high and ``vin_valid`` low in cycle *n* − 1.
    * - drained
