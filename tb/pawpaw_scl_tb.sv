@@ -9,7 +9,7 @@ module pawpaw_scl_tb;
   localparam real PCLK_OFFSET = 3.3;    // keeps pclk edges off the clk grid
   localparam int  RESET_CLK_CYCLES = 10;
   localparam int  RESET_PCLK_CYCLES = 4;
-  localparam int  APB_TIMEOUT = 200;    // pclk cycles
+  localparam int  APB_TIMEOUT = 500;    // pclk cycles, longer than a coefficient write's wait for a 1920-wide line
   localparam int  MAX_ERRORS = 20;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -665,6 +665,7 @@ module pawpaw_scl_tb;
   // is checked against both words, and its pixels settle which one the set holds.
   bit         word_open = 1'b0;
   int         word_phase;
+  bit         word_vertical = 1'b0;    // VCOEF word, HCOEF otherwise
   logic [31:0] word_value;
   bit         word_old_allowed;
   bit         word_new_allowed;
@@ -756,8 +757,13 @@ module pawpaw_scl_tb;
     if (word_open) begin
       if (swap_open) fail("bench schedule: an open word and an open swap in one frame");
       f.alternate.copy_from(f.coefficients);
-      f.alternate.hword[word_phase] = word_value;
-      f.alternate.hknown[word_phase] = 1'b1;
+      if (word_vertical) begin
+        f.alternate.vword[word_phase] = word_value;
+        f.alternate.vknown[word_phase] = 1'b1;
+      end else begin
+        f.alternate.hword[word_phase] = word_value;
+        f.alternate.hknown[word_phase] = 1'b1;
+      end
       keep_alive = word_old_allowed;
       swap_alive = word_new_allowed;
     end
@@ -795,9 +801,11 @@ module pawpaw_scl_tb;
   function automatic void end_output_frame(frame_record f);
     if (word_open) begin
       if (keep_alive && swap_alive) fail($sformatf("bench: frame %0d matches both coefficient words", f.number));
+      else if (swap_alive && word_vertical) coef_sets[f.set_index].vword[word_phase] = word_value;
       else if (swap_alive) coef_sets[f.set_index].hword[word_phase] = word_value;
       words_settled++;
       word_open = 1'b0;
+      word_vertical = 1'b0;
       swap_alive = 1'b0;
       keep_alive = 1'b1;
       return;
@@ -2197,8 +2205,81 @@ module pawpaw_scl_tb;
     end
   endtask
 
+  // APB RESET IN A COEFFICIENT WAIT
+  // An HCOEF write early in a full-rate output line fills the coefficient write buffer, so the
+  // VCOEF write after it waits for the line's end. presetn alone cuts that wait, and the first
+  // access in the pclk cycle after the release must complete normally. The cut write may be lost
+  // or land in full, which a frame that reads only its phase settles.
+  localparam int WAIT_BEFORE_RESET = 16;    // pclk cycles into the VCOEF write's access phase
+  localparam int WAIT_RESET_CLK_CYCLES = 12;    // presetn held above its minimum
+
+  task automatic reset_in_coefficient_wait(access_kind_t first, int frame, int line, settings_t check,
+                                           output logic [31:0] vertical_word);
+    logic [11:0] vertical_address;
+    int hphase;
+    int vphase;
+    bit waiting;
+
+    hphase = phase_of(position(check.h_start, check.h_step, 0));
+    vphase = phase_of(position(check.v_start, check.v_step, 0));
+    vertical_address = ADDR_VCOEF + 12'(4 * vphase);
+    vertical_word = random_taps();
+    if (vertical_word == coef_sets[active_model ^ 1].vword[vphase]) vertical_word = pack_taps(-8, 40, 40, -8);
+
+    // HCOEF write early in the line
+    wait_output_at(frame, line, 29);
+    reg_write(ADDR_HCOEF + 12'(4 * hphase), random_taps());
+    if (apb_aborted || out_line != line)
+      fail($sformatf("bench: the HCOEF write did not complete in output line %0d", line));
+
+    // VCOEF write cut by presetn in its wait
+    waiting = 1'b0;
+    fork
+      reg_write(vertical_address, vertical_word);
+      begin
+        wait (apb_psel && apb_penable);
+        repeat (WAIT_BEFORE_RESET) @(posedge pclk);
+        #(DRIVE_SKEW);
+        waiting = apb_psel && apb_penable && !apb_pready && apb_paddr == vertical_address;
+        presetn = 1'b0;
+        #(WAIT_RESET_CLK_CYCLES * clk_period);
+        presetn = 1'b1;
+      end
+    join
+    if (!waiting || !apb_aborted) fail("bench: the VCOEF write was not waiting when presetn was asserted");
+
+    // first access in the next pclk cycle
+    if (first == ACCESS_READ) begin
+      first_access_after_reset();
+    end else begin
+      reg_write(ADDR_V_START, 32'h0000_1234);
+      reg_expect(ADDR_V_START, 32'h0000_1234);
+    end
+  endtask
+
+  // one frame that reads only the cut write's phase and the HCOEF phase written before it
+  task automatic settle_vertical_word(settings_t check, logic [31:0] vertical_word);
+    word_phase = phase_of(position(check.v_start, check.v_step, 0));
+    word_vertical = 1'b1;
+    word_value = vertical_word;
+    word_old_allowed = 1'b1;
+    word_new_allowed = 1'b1;
+    word_open = 1'b1;
+    program_settings(check);
+    send_frame(check, IMAGE_RANDOM);
+    wait_video_idle();
+    if (word_open) fail("bench: the word check frame did not settle");
+  endtask
+
   task automatic test_apb_resets();
     reset_kind_t kinds[3] = '{RESET_CLK, RESET_PCLK, RESET_BOTH};
+    settings_t video;
+    settings_t check_read;
+    settings_t check_write;
+    logic [31:0] read_word;
+    logic [31:0] write_word;
+    int base;
+    int frames_before;
     min_beats = 0;
     prepare_coefficients(COEF_SMOOTH);
     foreach (kinds[k]) begin
@@ -2217,6 +2298,31 @@ module pawpaw_scl_tb;
     send_sequence({make_settings(64, 4, 96, 6)}, IMAGE_RANDOM);
     wait_video_idle();
     min_beats += 48 * 6;
+    min_pixels = 2 * min_beats;
+
+    // presetn alone while a coefficient write waits in a full-rate line, in two lines of one
+    // frame, with both sets holding every phase that the frames read
+    video = make_settings(1920, 4, 1920, 12, 0, 0, 20'h10000, 20'h05555);
+    check_read = make_settings(64, 4, 64, 4, random_below(PHASES) << 10, random_below(PHASES) << 10, 20'h10000, 20'h10000);
+    check_write = check_read;
+    check_write.h_start = 16'(random_below(PHASES) << 10);
+    check_write.v_start = check_read.v_start + 16'h8000;
+    prepare_coefficients(COEF_SMOOTH, {video, check_read, check_write});
+    send_sequence({check_read}, IMAGE_RAMP);
+    wait_video_idle();
+    load_coefficients(COEF_SMOOTH, {video, check_read, check_write});
+    base = frames_accepted;
+    frames_before = frames_completed;
+    program_settings(video);
+    send_frame(video, IMAGE_RANDOM);
+    reset_in_coefficient_wait(ACCESS_READ, base, 1, check_read, read_word);
+    reset_in_coefficient_wait(ACCESS_WRITE, base, 3, check_write, write_word);
+    wait_video_idle();
+    if (frames_completed != frames_before + 1) fail("frame lost across an APB reset in a coefficient wait");
+    arm_swap_now();
+    settle_vertical_word(check_read, read_word);
+    settle_vertical_word(check_write, write_word);
+    min_beats += output_beats({check_read, video, check_read, check_write});
     min_pixels = 2 * min_beats;
     expect_errors("APB against resets");
   endtask
