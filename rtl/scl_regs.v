@@ -120,9 +120,11 @@ module scl_regs #(
       running <= 1'b1;
       if (~request_sync)
         seen_low <= 1'b1;
+      // A capture whose request falls before it executes was abandoned by presetn. It is
+      // dropped, so that the first request after the reset is captured and answered itself.
       if (start)
         capture_pending <= 1'b1;
-      else if (execute)
+      else if (execute | ~request_sync)
         capture_pending <= 1'b0;
       if (execute)
         acknowledge <= 1'b1;
