@@ -82,11 +82,11 @@ proc centre_of_pins {inst_name pattern} {
 
 # CLUSTER SITES
 # Cells are counted in 20 um bins, and signal ports count as cells, since port buffers are placed
-# beside them later.
-proc spare_bins {cells} {
+# beside them later. So do the extra points, which stand for cells that a later stage places.
+proc spare_bins {cells {extra_points {}}} {
   set block [ord::get_db_block]
   set bins [dict create]
-  set points {}
+  set points $extra_points
   foreach inst $cells {
     lappend points [centre_of [$inst getBBox]]
   }
@@ -472,7 +472,8 @@ proc nearest_scan_enable {map x y} {
 # INSERTION
 # fraction: spare cells (ties left out) against the level's cells at the time of the call.
 # paths: a list of {x1 y1 x2 y2}, each served by two XOR-rich clusters a third of the way along.
-proc insert_spares {fraction paths {clock_port clk}} {
+# extra_points: {x y} of cells still to come, which clusters must reach but the fraction leaves out.
+proc insert_spares {fraction paths {clock_port clk} {extra_points {}}} {
   set block [ord::get_db_block]
   set start [clock seconds]
   set cells [level_cells]
@@ -498,7 +499,7 @@ proc insert_spares {fraction paths {clock_port clk}} {
   set wanted [expr {int(ceil($fraction * [llength $cells]))}]
   set general [expr {max(0, int(ceil(double($wanted - $rich_size * [llength $rich_sites]) / $general_size)))}]
 
-  set bins [spare_bins $cells]
+  set bins [spare_bins $cells $extra_points]
   set sites [spread_sites $bins $general $rich_sites]
 
   # Sites are set in rows one at a time, and a bin left out of reach by the moves gets a site

@@ -9,9 +9,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # SPARE CELLS
-# 3.5% of the cells at this point leaves 3% once repair and the clock tree add theirs.
+# 3.5% of the cells at this point leaves 3% once repair and the clock tree add theirs. Global
+# route places a diode beside every pipe input pin, in the channels below the pipes, so the
+# clusters must reach those pins as well as the cells.
 set registers [centre_of_insts {^u_regs/}]
-insert_spares 0.035 [list [concat $registers $registers]]
+set diode_sites {}
+foreach pipe [[ord::get_db_block] getInsts] {
+  if {[[$pipe getMaster] getName] ne "scl_pipe"} continue
+  foreach iterm [$pipe getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend diode_sites [list $x $y]
+    }
+  }
+}
+insert_spares 0.035 [list [concat $registers $registers]] clk $diode_sites
 
 # SCAN CHAINS
 stitch_chains
