@@ -29,7 +29,7 @@ CI_TARGETS := model bench-pipe bench-top pipe-place pipe-check pipe-early top-pl
   check-area-stage check-area-stage-broken check-emit-select check-emit-select-broken check-valid-reset check-valid-reset-broken \
   check-hacc-pace check-hacc-pace-broken check-coef-write check-coef-write-broken check-lockstep check-lockstep-broken check-lockstep-b \
   check-hlast-stable check-hlast-stable-broken check-hlast-stable-b check-mutant-proofs-b \
-  bench-stepb flag-rules flag-rules-broken
+  bench-stepb flag-rules flag-rules-broken check-spef-split-broken
 
 ci: $(CI_TARGETS)
 

@@ -99,7 +99,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_FLOW)/route.tcl $(TOP_BUILD)/5_1_grt.odb $(TOP
 
 # FILL, EXTRACTION AND NETLIST
 # The stage writes 6_final.odb with its netlist, DEF and SPEF beside it.
-$(TOP_BUILD)/6_final.odb: $(TOP_FLOW)/final.tcl flow/spares.tcl $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON)
+$(TOP_BUILD)/6_final.odb: $(TOP_FLOW)/final.tcl flow/spares.tcl scripts/spef_split.py $(TOP_BUILD)/5_2_route.odb $(TOP_COMMON)
 	$(call top_stage,final,6_final)
 
 # SPARE PLACEMENT REPORT

@@ -148,3 +148,15 @@ check-mutant-proofs-b: stepb-source
 	  echo "stepping B, $$proof: $$(tail -1 $(CHECKS_BUILD)/$${proof}_b.log)"; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# SPLIT PARASITICS
+# The top's final stage reroutes a net whose extracted resistor network leaves a pin unconnected.
+# The check must name the one split net of the case, and pass once a resistor joins its pieces.
+check-spef-split-broken:
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/spef_split.py tests/cases/spef_split/split.spef > $(CHECKS_BUILD)/spef_split.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/spef_split.log; \
+	  test $$status -eq 1 && grep -qx "split split_net" $(CHECKS_BUILD)/spef_split.log \
+	  && ! grep -q "split joined_net" $(CHECKS_BUILD)/spef_split.log
+	sed 's/^3 \*2:2 \*5:B 20.0$$/&\n4 *2:1 *2:2 5.0/' tests/cases/spef_split/split.spef > $(CHECKS_BUILD)/spef_joined.spef
+	python3 scripts/spef_split.py $(CHECKS_BUILD)/spef_joined.spef

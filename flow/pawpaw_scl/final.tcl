@@ -76,6 +76,53 @@ if { $setup < 0 || $hold < 0 || $capacitance > 0 } {
   puts "repair after routing: $added cells added, [dict size $touched] nets routed again"
 }
 
+# SPLIT PARASITICS
+# The extractor can leave a net's resistor network in pieces (in one layout, a spare cluster's tie
+# net, split where four of its Metal2 segments meet over a pin), and sign-off then finds the net
+# without parasitics. Such a net is routed again under wider Metal2 and Metal3 spacing, which
+# moves its junctions, and the stage stops if a net is still split. Extraction reorders every
+# net's wires into paths that the router cannot read back, so it runs on a copy in a session of
+# its own.
+proc split_nets {} {
+  set base $::build/6_final_split
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
+  puts $script "write_spef $base.spef"
+  close $script
+  if { [catch { exec openroad -no_init -no_splash -exit $base.tcl > $base.log 2>@1 }] || ![file exists $base.spef] } {
+    utl::error FLW 150 "the extraction for the split check failed (see $base.log)"
+  }
+  set status [catch { exec python3 scripts/spef_split.py $base.spef } output]
+  puts $output
+  if { $status && ([lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 1) } {
+    utl::error FLW 151 "the split check could not read $base.spef"
+  }
+  file delete $base.odb $base.spef
+  return [regexp -all -inline -line {^split (\S+)$} $output]
+}
+
+set split [split_nets]
+if { [llength $split] > 0 } {
+  create_ndr -name split_route -spacing {Metal2:0.42 Metal3:0.42}
+  global_route -start_incremental
+  foreach {- name} $split {
+    set net [$block findNet $name]
+    assign_ndr -ndr split_route -net $name
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $reports/6_final_split_drc.rpt -droute_end_iter 64 -verbose 1
+  set_thread_count $::env(NUM_CORES)
+  if { [llength [split_nets]] > 0 } {
+    utl::error FLW 152 "nets still split after routing them again"
+  }
+  puts "split parasitics: [expr { [llength $split] / 2 }] nets routed again"
+}
+
 # FILL
 # The platform's fill cells, without its decap cells.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -96,6 +143,9 @@ write_def $build/6_final.def
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+if { [catch { exec python3 scripts/spef_split.py $build/6_final.spef } output] } {
+  utl::error FLW 153 "$build/6_final.spef: $output"
+}
 read_corner_spefs $build/6_final.spef
 
 # TIMING FROM EXTRACTED PARASITICS
