@@ -1,7 +1,7 @@
 {
  "level": "pawpaw_scl",
  "cells": [
- {"name": "underrun_zero_12", "kind": "nor2", "pins": {"A": "q:u_regs/address[1]", "B": "q:u_regs/address[2]", "Y": "new:underrun_zero_12"}},
+ {"name": "underrun_zero_12", "kind": "nor2", "pins": {"A": "q:u_regs/address[1]", "B": "b:u_regs/address[2]", "Y": "new:underrun_zero_12"}},
  {"name": "underrun_zero_45", "kind": "nor2", "pins": {"A": "q:u_regs/address[4]", "B": "q:u_regs/address[5]", "Y": "new:underrun_zero_45"}},
  {"name": "underrun_zero_67", "kind": "nor2", "pins": {"A": "q:u_regs/address[6]", "B": "q:u_regs/address[7]", "Y": "new:underrun_zero_67"}},
  {"name": "underrun_zero_89", "kind": "nor2", "pins": {"A": "q:u_regs/address[8]", "B": "q:u_regs/address[9]", "Y": "new:underrun_zero_89"}},

@@ -55,8 +55,9 @@ proc find_iterm {pin} {
 
 # QUERIES
 # A patch names stepping A by what the RTL names, since synthesis and repair renumber everything
-# else. q:REGISTER is the net on the Q pin of the register's flop. d:REGISTER is that flop's D pin
-# as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
+# else. q:REGISTER is the net on the Q pin of the register's flop, and b:REGISTER the net that the
+# one buffer on that net drives, for a Q net that has no load to spare. d:REGISTER is that flop's D
+# pin as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
 # inside the instance 'within' that its net feeds, directly or through buffers outside it, scan
 # inputs aside, and it must find exactly 'count' pins. Plain names must name nothing generated.
 # Each query is resolved once, on stepping A, before any edit.
@@ -100,7 +101,7 @@ proc resolve_net {reference} {
   if {[string match new:* $reference] || $reference in {tielo tiehi clock:clk}} {
     return $reference
   }
-  if {![regexp {^(q|d):(.+)$} $reference - kind register]} {
+  if {![regexp {^(q|b|d):(.+)$} $reference - kind register]} {
     if {![check_plain $reference]} {
       return $reference
     }
@@ -111,11 +112,26 @@ proc resolve_net {reference} {
   if {$flop eq "NULL"} {
     return $reference
   }
-  set pin [expr {$kind eq "q" ? "Q" : "D"}]
+  set pin [expr {$kind eq "d" ? "D" : "Q"}]
   set net [[$flop findITerm $pin] getNet]
   if {$net eq "NULL"} {
     lappend ::query_faults "$reference: pin $pin of [$flop getName] has no net"
     return $reference
+  }
+  if {$kind eq "b"} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] != 1 || [[lindex $buffers 0] findITerm X] eq "NULL" || [[[lindex $buffers 0] findITerm X] getNet] eq "NULL"} {
+      lappend ::query_faults "$reference: [llength $buffers] buffers on the Q net of [$flop getName], 1 expected"
+      return $reference
+    }
+    set pin "Q through [[lindex $buffers 0] getName]"
+    set net [[[lindex $buffers 0] findITerm X] getNet]
   }
   puts "query: $reference is [$net getName] ([$flop getName]/$pin)"
   return [$net getName]

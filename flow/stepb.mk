@@ -65,7 +65,8 @@ eco-check: stepb-source
 # A rounding that wraps past phase 63, a flag whose set any write of bit 8 blocks, and a flag that
 # reads the credit registers' flops as if they held the registers and not their complements must
 # fail the proof, and fail it as a proof. A generated name, a load query that finds fewer pins than it
-# expects and a register that is not there must each fail its name check.
+# expects, a register that is not there and a buffer query on a register without a buffer must each
+# fail its name check.
 eco-check-broken: stepb-source
 	@mkdir -p $(STEPB_BUILD)/eco
 	@for case in phase_rounding_wraps:PIPE underrun_write_blocks_set:TOP underrun_credits_polarity:TOP; do \
@@ -88,6 +89,12 @@ eco-check-broken: stepb-source
 	    echo "eco-check-broken: $$name was not refused by its name check"; exit 1; fi; \
 	done; \
 	echo "eco-check-broken: the three badly named patches failed the name checks, as they must"
+	@$(ECO_PROVE) tests/cases/eco/no_buffer.json $(ECO_TOP_ARGS) --out $(STEPB_BUILD)/eco/broken_no_buffer \
+	  > $(STEPB_BUILD)/eco/broken_no_buffer.log 2>&1; status=$$?; \
+	  grep -m1 '^FAIL' $(STEPB_BUILD)/eco/broken_no_buffer.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL b:u_regs/address\[5\]: 0 buffers' $(STEPB_BUILD)/eco/broken_no_buffer.log; then \
+	    echo "eco-check-broken: no_buffer was not refused by its name check"; exit 1; fi; \
+	  echo "eco-check-broken: a buffer query on a register without a buffer failed its name check, as it must"
 
 # BENCH AND MODEL OF STEPPING B
 # Every stepping A run on the patched copy, with the rounding and underrun tests after seam and

@@ -170,8 +170,9 @@ def check_patch(patch):
 
 # QUERIES
 # A patch names stepping A by what the RTL names, since synthesis and repair renumber everything
-# else. q:REGISTER is the net on the Q pin of the register's flop. d:REGISTER is that flop's D pin
-# as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
+# else. q:REGISTER is the net on the Q pin of the register's flop, and b:REGISTER the net that the
+# one buffer on that net drives, for a Q net that has no load to spare. d:REGISTER is that flop's D
+# pin as a pin, and as a net the net that the D pin has in stepping A. A loads entry moves every pin
 # inside the instance 'within' that its net feeds, directly or through buffers outside it, scan
 # inputs aside, and it must find exactly 'count' pins. Plain names must name nothing generated.
 def check_plain(name):
@@ -198,18 +199,26 @@ def resolve_patch(patch, instances, loads):
     def net_of(reference):
         if reference.startswith("new:") or reference in ("clock:clk", "tielo", "tiehi"):
             return reference
-        match = re.match(r"^(q|d):(.+)$", reference)
+        match = re.match(r"^(q|b|d):(.+)$", reference)
         if not match:
             return reference if check_plain(reference) else None
         flop = flop_of(match.group(2))
         if flop is None:
             return None
-        pin = "Q" if match.group(1) == "q" else "D"
+        pin = "D" if match.group(1) == "d" else "Q"
         net = instances[flop][1].get(pin)
         if net is None:
             fail(f"{reference}: pin {pin} of {flop} has no net")
-        else:
-            print(f"query: {reference} is {net} ({flop}/{pin})")
+            return None
+        if match.group(1) == "b":
+            buffers = [load.rsplit("/", 1)[0] for load in loads.get(net, [])
+                       if instances[load.rsplit("/", 1)[0]][0].startswith("sg13g2_buf_")]
+            if len(buffers) != 1 or "X" not in instances[buffers[0]][1]:
+                fail(f"{reference}: {len(buffers)} buffers on the Q net of {flop}, 1 expected")
+                return None
+            pin = f"Q through {buffers[0]}"
+            net = instances[buffers[0]][1]["X"]
+        print(f"query: {reference} is {net} ({flop}/{pin})")
         return net
 
     def loads_within(net, within):
