@@ -2,35 +2,35 @@ name,figure,value
 pawpaw_scl,bench_cycles,10244
 pawpaw_scl,bench_pair_mpixel_per_s,236.1
 pawpaw_scl,bench_pair_mpixel_per_s_frame,212.4
-pawpaw_scl,cell_area_um2,266773
+pawpaw_scl,cell_area_um2,266118
 pawpaw_scl,core_area_um2,4.42772e+06
 pawpaw_scl,die_area_um2,4.59422e+06
 pawpaw_scl,excepted_endpoints,990
 pawpaw_scl,exceptions,20
-pawpaw_scl,hold_slack_ns,0.037012
+pawpaw_scl,hold_slack_ns,0.050457
 pawpaw_scl,max_delays_ns,68.47
 pawpaw_scl,period_ns,8.47
-pawpaw_scl,power_mw,124.012
-pawpaw_scl,setup_slack_ns,0.636772
+pawpaw_scl,power_mw,124.287
+pawpaw_scl,setup_slack_ns,0.09284
 pawpaw_scl,synth_cells,10795
-pawpaw_scl,timed_endpoints,9972
-pawpaw_scl,wire_length_um,1.1246e+06
+pawpaw_scl,timed_endpoints,9966
+pawpaw_scl,wire_length_um,1.13197e+06
 pawpaw_scl_b,bench_cycles,10244
 pawpaw_scl_b,bench_pair_mpixel_per_s,236.1
 pawpaw_scl_b,bench_pair_mpixel_per_s_frame,212.4
-pawpaw_scl_b,cell_area_um2,266773
+pawpaw_scl_b,cell_area_um2,266118
 pawpaw_scl_b,core_area_um2,4.42772e+06
 pawpaw_scl_b,die_area_um2,4.59422e+06
 pawpaw_scl_b,excepted_endpoints,992
 pawpaw_scl_b,exceptions,20
-pawpaw_scl_b,hold_slack_ns,0.040024
+pawpaw_scl_b,hold_slack_ns,0.050755
 pawpaw_scl_b,max_delays_ns,68.47
 pawpaw_scl_b,period_ns,8.47
-pawpaw_scl_b,power_mw,124.575
-pawpaw_scl_b,setup_slack_ns,0.580242
+pawpaw_scl_b,power_mw,124.82
+pawpaw_scl_b,setup_slack_ns,0.004546
 pawpaw_scl_b,synth_cells,10580
-pawpaw_scl_b,timed_endpoints,9976
-pawpaw_scl_b,wire_length_um,1.13109e+06
+pawpaw_scl_b,timed_endpoints,9970
+pawpaw_scl_b,wire_length_um,1.1381e+06
 scl_pipe,bench_cycles,10244
 scl_pipe,bench_pair_mpixel_per_s,236.1
 scl_pipe,bench_pair_mpixel_per_s_frame,212.4
