@@ -7,11 +7,11 @@ its south edge in the neighbour's pin order, and APB, clocks, resets and test
 ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
-Figures below are the sign-off figures of release 1.1's clean run (run record
-"Release 1.1 from a clean checkout"), for stepping A unless stepping B is named;
-stepping A's equal release 1.0's. Stepping B's top of release 1.1 reads setup
-+0.446 ns and hold +0.025 ns at sign-off. Stepping B keeps stepping A's base layers, placement, clock tree, pins and
-outline, so the figures that depend on those are the same for both steppings.
+Figures below are the sign-off figures of release 1.2's ``make signoff`` run
+(run record "Release 1.2"), for stepping A unless stepping B is named. Stepping
+B's top reads setup +0.005 ns and hold +0.051 ns at sign-off. Stepping B keeps
+stepping A's base layers, placement, clock tree, pins and outline, so the figures
+that depend on those are the same for both steppings.
 
 Steppings
 ---------
@@ -34,12 +34,11 @@ Steppings
        resized, and the layers from Activ through Cont are equal to stepping
        A's (base-layer XOR empty at both levels).
 
-Stepping B changes nine masks at both levels: Metal1 to Metal5 and Via1 to
-Via4. TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer from Activ through
-Cont are stepping A's. Besides the nets of the changes, the router moved the
-wires of 28 nets in the pipe and 27 at the top (the top's count includes both
-pipes), nets beside the changed ones and parts of clock trunks, with their pins
-unchanged.
+Stepping B changes nine masks at both levels: Metal1 to Metal5 and Via1 to Via4.
+TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer from Activ through Cont
+are stepping A's. Besides the nets of the changes, the router moved the wires of
+28 nets in each pipe and 10 at the top level, nets beside the changed ones and
+parts of clock trunks, with their pins unchanged.
 
 What differs at the boundary: nothing in the pins, the outline, the abstract
 or the supply hookup. The timing views differ only where the changed nets
@@ -66,13 +65,13 @@ Clocks and resets
        - typical (1.20 V, 25 °C)
        - fast (1.32 V, −40 °C)
      * - ``clk``
-       - 3.769 ns (0.039)
-       - 2.374 ns (0.030)
-       - 1.630 ns (0.028)
+       - 3.770 ns (0.047)
+       - 2.373 ns (0.038)
+       - 1.628 ns (0.036)
      * - ``pclk``
-       - 0.443 ns (0.005)
-       - 0.281 ns (0.004)
-       - 0.190 ns (0.004)
+       - 0.451 ns (0.003)
+       - 0.286 ns (0.003)
+       - 0.194 ns (0.003)
 
   The Liberty views carry these delays in their arcs. The chip balances the
   neighbour's registers to them, or times the ports from the views.
@@ -105,8 +104,8 @@ Clocks and resets
        - 9.0 ns, 0 ns (``pclk``)
 
   Each input is driven by the equivalent of an ``sg13g2_buf_4`` and each
-  output loads 20 fF. Within these budgets the block meets setup by 0.483 ns
-  and hold by 0.019 ns (fast corner), the hold margin at the ports included.
+  output loads 20 fF. Within these budgets the block meets setup by 0.093 ns
+  and hold by 0.050 ns (fast corner), the hold margin at the ports included.
 * ``rst_n`` and ``presetn`` are asynchronous and active low, and each is
   synchronized inside the block. Each must be held low for at least 10 ``clk``
   periods and at least 4 ``pclk`` periods (84.7 ns at the functional clocks),
@@ -237,14 +236,14 @@ Static IR drop and power, from sign-off (each level's budget is 1% of 1.20 V):
      - 0.097% (VSS, 1.17 mV)
      - ideal supplies on its 162 VSS and 163 VDD Metal5 pin shapes
    * - ``pawpaw_scl``
-     - 0.167% (VSS, 2.0 mV)
+     - 0.166% (VDD, 1.99 mV)
      - ideal supplies on all its TopMetal1 pin shapes
 
 The two shares add to 0.26% where a pipe sits, since the top's analysis holds
 each pipe's straps at the top's own drop. Neither analysis models the chip's
 TopMetal2 grid: both assume that every supply pin shape is fed. The power at
-the typical corner on the bench's workload is 51.6 mW a pipe and 124.3 mW for
-the block with both pipes (103.1 mW of it in the SRAMs).
+the typical corner on the bench's workload is 51.6 mW a pipe (6.9 mW of it in
+its SRAMs) and 124.3 mW for the block with both pipes.
 
 The feed pitch that the chip must give is an estimate, derived from the top's
 share of the static drop, 1.0% of 1.20 V (12 mV):
@@ -326,16 +325,19 @@ repository. Each folder holds the files below for ``pawpaw_scl`` and for
 Not signed off, or signed off with a thin margin
 ------------------------------------------------
 
-* The block's hold margin at the fast corner is 0.019 ns over the 50 ps
-  uncertainty; the pipe's is 0.052 ns.
+* The block's setup margin at the slow corner is 0.093 ns in stepping A and
+  0.005 ns in stepping B, whose underrun flag loads the input side's
+  ``write_active``. The hold margin at the fast corner is 0.050 ns over the
+  50 ps uncertainty; the pipe's is 0.052 ns.
 * The static IR figures assume a fed supply pin everywhere; the chip's own
   grid and its feed pitch are not analysed with the block.
 * A stricter reading of the kit's antenna deck, which counts a diode only
-  where it joins the net below the layer judged, shows 6 nets over the ratio
-  limit of 200 in the block's GDS of either stepping (worst 222.7, the pipe
+  where it joins the net below the layer judged, showed 6 nets over the ratio
+  limit of 200 in release 1.0's GDS of either stepping (worst 222.7, the pipe
   input ``p_start[25]`` through a hold buffer; 215.4 on ``cw_data[25]``; 203.5
-  on the block input ``vin_eol``). Sign-off's antenna check passes. The chip's
+  on the block input ``vin_eol``). It was not run on release 1.2's new top.
+  Sign-off's antenna check passes. The chip's
   own wires on ``vin_eol`` and the other inputs can add to these ratios where
   they join below the layer of the chip's driver or diode.
 * A dynamic (vectored) drop was not analysed.
-* The state of each sign-off run, with its commit, is in the README (Release 1.1).
+* The state of each sign-off run, with its commit, is in the README (Release 1.2).

@@ -1,6 +1,108 @@
 Pawpaw-SCL release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 mends the APB bridge in stepping A, which stepping B inherits. The
+pipe is release 1.1's. The top was synthesized and laid out again, and stepping
+B was rebuilt from it by its metal-only stage.
+
+What changed since 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* After ``presetn`` alone, cut while a coefficient write waited for the busy
+  write buffer, the first access was answered with the cut write's response once
+  the buffer drained, and was never performed: an ID read returned 0 and a
+  register write was lost, both without ``apb_pslverr``. The register file now
+  drops a capture whose request has fallen, so the first access after the
+  release completes normally (Pawpaw-SCL interface document, Resets). The cut
+  write is lost, or lands in full if it was performed before the reset took
+  effect. The bench's APB reset test covers the case.
+* The top's spare clusters also reach the pipe input pins, where the boundary
+  diodes stand.
+* The top's final stage reroutes a net whose extracted parasitics come out in
+  pieces, and stops if one remains.
+* Stepping B's underrun flag reads bit 2 of the register address through the
+  buffer on that register's output, since the register's own output net had no
+  load to spare on the new top.
+
+How the release was made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 5dd1f80 of the repository. ``make signoff`` ran in the
+development checkout from 16:18:07 to 17:46:35 UTC on 2026-12-27 (1 hour 28
+minutes): 36 steps, all passed. It reused the pipe's stages, built the top
+from synthesis on the pipe's final views, rebuilt stepping B's top, ran
+``signoff run`` and ``signoff run --release`` on the four configurations, and
+ran the project's own checks on both steppings. The top's recorded figures were
+written during the run on its own databases; the run record "Release 1.2" gives
+the steps and says what was not run, a clean checkout among them.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``signoff run``
+     - ``signoff run --release``
+   * - ``scl_pipe`` (A)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``pawpaw_scl`` (A)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``scl_pipe_b`` (B)
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``pawpaw_scl_b`` (B)
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+
+Main figures (setup at the slow corner, hold at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+   * - setup slack, pipe and top
+     - +0.021 ns, +0.093 ns
+     - +0.021 ns, +0.005 ns
+   * - hold slack, pipe and top
+     - +0.052 ns, +0.050 ns
+     - +0.054 ns, +0.051 ns
+   * - flat timing across both levels, all modes and corners
+     - setup +0.031 ns, hold +0.025 ns
+     - setup +0.005 ns, hold +0.025 ns
+   * - static IR drop, pipe and top
+     - 0.097%, 0.166%
+     - 0.097%, 0.166%
+   * - power at the workload, typical corner, pipe and block
+     - 51.6 mW, 124.3 mW
+     - 51.8 mW, 124.8 mW
+   * - die
+     - 2421.12 x 1897.56 um, 4,594,220 um\ :sup:`2`
+     - as A
+
+Stepping B's changes use 19 spare gates in each pipe for phase rounding, and 26
+spare gates with the spare flop at the top for the underrun flag. No cell is
+added, removed, moved or resized, and the layers from Activ through Cont are
+equal to stepping A's at both levels.
+
+Open
+~~~~
+
+Top mutant 109 (the register file's acknowledge without reset), drawn since
+the mend, survives: it only completes normally an access performed just before
+``rst_n`` asserts, which the interface allows either way. Top mutant 3 has no
+test. The cycle model starts every line one cycle early and is left as it is.
+Stepping B's top meets setup by 0.005 ns. The stricter antenna reading of
+release 1.0 was not repeated on the new top.
+
 Release 1.1
 -----------
 

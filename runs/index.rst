@@ -315,3 +315,48 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router and decks)
      - unchanged
+   * - 16_release_1_2 (development top, pipe clock-tree views)
+     - pawpaw_scl
+     - sign-off FAIL on parasitics only (one split net), mended in the flow
+     - +0.635
+     - 0
+     - +0.036
+     - 0
+     - 0 (router)
+     - 266,773
+   * - 16_release_1_2
+     - scl_pipe
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.052
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 16_release_1_2
+     - pawpaw_scl
+     - sign-off and release, both PASS
+     - +0.093
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and decks)
+     - 266,118
+   * - 16_release_1_2
+     - scl_pipe_b
+     - sign-off and release, both PASS
+     - +0.021
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 16_release_1_2
+     - pawpaw_scl_b
+     - sign-off and release, both PASS
+     - +0.005
+     - 0
+     - +0.051
+     - n/a
+     - 0 (router and decks)
+     - 266,118

@@ -9,20 +9,19 @@ together. The top level `pawpaw_scl` holds two copies of the hardened partition
 kit's SRAMs. Stepping B is a metal-only change of stepping A with two late changes:
 phase rounding in each pipe and a sticky underrun flag in the registers.
 
-<img src="runs/pawpaw_scl_final.png" width="360" alt="pawpaw_scl, stepping A, routed">
+<img src="runs/pawpaw_scl_1_2_final.png" width="360" alt="pawpaw_scl, stepping A, routed, release 1.2">
 
 The specification is `doc/plan.rst` with `doc/interface.rst`; the review table is
 `doc/design_review.rst`, the integration notes `doc/integration.rst` and the
 release notes `doc/release_notes.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 71531ea. One `make signoff` from a clean checkout of it signed
-off all four configurations (`runs/15_release_1_1_run.rst`, 2 hours 43 minutes on the build
-machine; the time depends on the machine: release 1.0's run took 2 hours 54 minutes
-here and 5 hours 30 minutes on another machine of the same kind). Later commits add
-`make check-mutant-proofs-b` to CI and change documents; no step of `make signoff` reads
-what they change.
+Release 1.2 is commit 5dd1f80. `make signoff`, started on commit 0d6d426 in the development
+checkout, signed off all four configurations in 1 hour 28 minutes, 36 of 36 steps
+(`runs/16_release_1_2.rst`). The two commits differ only in the top's rows of
+`runs/signoff.csv`, which `signoff run --record` wrote on that run's databases before
+its top sign-offs compared them. Later commits change documents only.
 
 | Configuration | `signoff run` | `signoff run --release` |
 | --- | --- | --- |
@@ -31,41 +30,46 @@ what they change.
 | `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
 | `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
 
-Release 1.1 changes stepping B only: its underrun flag ERROR[8] now records fetch
-starvation and no longer sets while rows drain at the end of a line or frame
-(review row B1; Interface, Underrun flag). Stepping A's RTL, scripts and layout are
-release 1.0's, unchanged. Beside the fix, every surviving mutant of both levels but
-one (top mutant 3) was given a test or a proof, the bench counts the frames of every
-run, the stepping B patches name stepping A by register and load queries instead
-of synthesized names, and `make signoff` runs flat timing, the four-state and latency
-checks, the patch proofs and the mask list on stepping B as well
-(`runs/14_release_1_1.rst`, `runs/15_release_1_1_run.rst`). Release 1.0 (commit
-a00dcdf) stays as it was signed off.
+Release 1.2 mends the APB bridge: after `presetn` alone, cut while a coefficient
+write waited for the write buffer, the first access was answered with the cut
+write's response and never performed. The register file now drops a capture whose
+request has fallen (Interface, Resets), and `+test=apb_resets` checks the case, which
+failed before the mend. The pipe is unchanged; the top was synthesized and laid out
+again, and stepping B was rebuilt from the new top by its metal-only stage. The new
+top needed three flow changes: its spare clusters also reach the pipe input pins,
+where global route places boundary diodes; the final stage reroutes a net whose
+extracted parasitics come out split; and stepping B's underrun flag reads
+`address[2]` through the buffer on that register's output, since its Q net has no
+load to spare (query `b:REGISTER`). Releases 1.1 (commit 71531ea) and 1.0 (commit
+a00dcdf) stay as they were signed off.
 
-**RTL freeze** is declared at commit c2e8c48 and holds for stepping A. Stepping B's
-RTL is stepping A's with the patches in `eco/`.
+No ECO script or metal patch became unneeded with the new layout: the top was made
+by the flow, and stepping B's two patches run on it as they did on release 1.1's.
 
-Figures below come from release 1.1's clean run of commit 71531ea
-(`runs/15_release_1_1_run.rst`). Stepping A's equal release 1.0's (`runs/13_release.rst`),
-since nothing of stepping A changed. Slack is setup at the slow corner and hold at the
-fast corner, with the specification's uncertainty.
+**RTL freeze** is declared at commit c2e8c48 and holds for stepping A but for the
+register file's mend of release 1.2 (commit 5ac4897). Stepping B's RTL is stepping A's
+with the patches in `eco/`.
+
+Figures below come from release 1.2's `make signoff` (`runs/16_release_1_2.rst`).
+The pipe's equal release 1.1's, since nothing of the pipe changed. Slack is setup at the
+slow corner and hold at the fast corner, with the specification's uncertainty.
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.483 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.446 ns; flat +0.031 ns | runs/15, `make check-flat-timing` and `-b` |
-| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.073 / +0.019 ns; flat +0.151 / +0.019 ns | pipe +0.210 / +0.054 ns, top +0.079 / +0.025 ns; flat +0.157 / +0.025 ns | runs/15 |
+| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.093 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.005 ns; flat +0.005 ns | runs/16, `make check-flat-timing` and `-b` |
+| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.065 / +0.050 ns; flat +0.135 / +0.025 ns | pipe +0.210 / +0.054 ns, top +0.065 / +0.051 ns; flat +0.133 / +0.025 ns | runs/16 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | 212.4 on the bench's small frames | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | 11, over 13 cases, with ERROR read 0 after each | `make check-latency` and `-b` |
-| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,863 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/14 |
+| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,795 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/16 |
 | Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | as A | sign-off goals |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | as A; changes Metal1 to Metal5 and Via1 to Via4 only | layout checks and their stepping B twins, XOR report |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/15 |
-| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 19 | pipe 29 and 18, top 27 and 19 | runs/15 |
-| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.167% | pipe 0.097%, top 0.167% | runs/15 |
-| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/15 |
-| Spare cells | 3% in clusters within 120 um | final databases: pipe 3.31% (1,506 of 45,483 cells, 149 clusters, worst 117.8 um), top 3.19% (486 of 15,223, 47 clusters, worst 108.7 um) | 19 used a pipe, 27 at the top | runs/15, `make pipe-spares-check top-spares-check` |
-| Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, `make check-eco-proofs` |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/16 |
+| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 18 | pipe 29 and 18, top 27 and 18 | runs/16 |
+| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.166% | pipe 0.097%, top 0.166% | runs/16 |
+| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/16 |
+| Spare cells | 3% in clusters within 120 um | final databases: pipe 3.31% (1,506 of 45,483 cells, 149 clusters, worst 117.8 um), top 3.28% (496 of 15,108, 48 clusters, worst 104.4 um) | 19 used a pipe, 27 at the top | runs/16, `make pipe-spares-check top-spares-check` |
+| Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, runs/16, `make check-eco-proofs` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | as A, on B's netlists | `make check-scan-pipe check-scan-top` and `-b` |
 
 ## Closed and open
@@ -75,6 +79,26 @@ reference and cycle models, the RTL of both levels (frozen), constraints of both
 and modes, every stage of both levels to GDS, the spare clusters with their placement
 report and check, the scan flush, layout, latency, four-state and flat-timing checks,
 the hand-off views of both steppings and the integration notes.
+
+Closed for release 1.2 (`runs/16_release_1_2.rst`):
+
+- The APB bridge after `presetn` alone: the first access after the release is captured
+  and answered itself, also when the reset cut a coefficient write waiting for the
+  write buffer. `+test=apb_resets` runs that case with an ID read and a register write
+  read back; both failed before the mend (ID read 0, write lost) and pass now.
+- `make signoff` of release 1.2 (commit 0d6d426 with the record of 5dd1f80): 36 of 36
+  steps passed, SIGNOFF PASS and `--release` PASS at all four configurations.
+- The flow changes that the new top needed: spare clusters that reach the pipe input
+  pins (worst distance 122.3 um before, 111.2 um now, against 120 um), the final stage's
+  reroute of nets with split parasitics (one net on this layout; `make
+  check-spef-split-broken` in CI shows the check failing on a split case), and the
+  `b:REGISTER` query for stepping B's underrun flag (fanout 9 against 8 before;
+  `eco-check-broken` refuses a buffer query on a register without a buffer).
+- The interface document and the integration notes say exactly when a write
+  buffer word can be sent, how the flow rule counts beats around a frame's first
+  beat, when ERROR bits 0 to 3 and STATUS[1] change, which coefficient accesses wait
+  for the buffer, which clock periods and ratios are allowed, and when `test_mode` may
+  change.
 
 Closed for release 1.1 (`runs/14_release_1_1.rst`, `runs/15_release_1_1_run.rst`):
 
@@ -106,6 +130,12 @@ Closed for release 1.1 (`runs/14_release_1_1.rst`, `runs/15_release_1_1_run.rst`
 
 Open:
 
+- Top mutant 109 (`u_regs.acknowledge` never reset), drawn since release 1.2 because
+  the mend edited its block, survives. It only completes normally an access that the
+  `clk` side performed less than about one `pclk` cycle before `rst_n` asserts, which
+  the unmutated block completes with `apb_pslverr`; the Interface (Resets, `rst_n`
+  alone) allows both, so no port test can tell them apart. Control mutants at the top
+  are 18 of 20 (bar 14).
 - Top mutant 3 (`ready_left` held high) has no test. Both pipes' accumulators run in
   lock step, so it can only start a line while the left pipe's last row is still being
   written; the seam lag probe measured the left pipe at most 2 cycles behind over 330
@@ -119,16 +149,18 @@ Open:
   gap of 10.
 - `make check-bench-accounting-broken` (a 29-minute bench build) is in neither CI nor
   `make signoff`.
-- The top's hold margin at the fast corner is +0.019 ns over the 50 ps uncertainty in
-  stepping A.
+- The top's setup margin at the slow corner is +0.093 ns in stepping A and +0.005 ns
+  in stepping B, where the underrun flag loads the input split's `write_active`; both
+  are met. Hold at the fast corner is +0.050 ns and +0.051 ns over the 50 ps
+  uncertainty.
 - A stricter reading of the kit's antenna deck, run outside sign-off on release 1.0's
-  top GDS, shows 6 nets over the ratio limit of 200, the worst at 222.7
-  (`runs/13_release.rst`). Stepping A's layout is unchanged, so they stand; the
-  sign-off antenna check passes.
+  top GDS, showed 6 nets over the ratio limit of 200, the worst at 222.7
+  (`runs/13_release.rst`). It was not run again on release 1.2's new top; the three
+  worst were on pipe inputs and a block input, and the sign-off antenna check passes.
 - The clock-path slew script is not written: the SDCs set no clock-path transition
   limit, and sign-off's own clock slew check stands.
 - The stepping B stage judges timing on the changed paths and prints the whole level's
-  slack, and its router also moves untouched nets (27 at the top, 28 in the pipe, listed
+  slack, and its router also moves untouched nets (10 at the top, 28 in the pipe, listed
   in the XOR report); whole-level timing is left to sign-off and flat timing.
 - The test-mode check of pipe mutant 7 rests on the SRAM holding its output while
   disabled: the kit's model does, and the kit's datasheet shows it only in a timing
@@ -150,7 +182,8 @@ sequencer's `go`, the pipe's area bits, tap select and read-side valid reset, th
 pipe's pace and the coefficient writes) and the proofs of their conditions (the pipes'
 lock step and `h_last` held while a pipe is busy, also on stepping B's sources), each
 with its failure on a broken copy, and stepping B's bench at both levels on the
-patched copy with the rules of its underrun flag.
+patched copy with the rules of its underrun flag, and the split-parasitics check's
+failure on a case written for it.
 
 Two probes run outside CI and `make signoff`, each printing what it measures:
 `tests/seam_lag/run.sh OUT` (the cycles by which the left pipe's rows lag the right's
@@ -163,7 +196,8 @@ Stepping B is built from the committed stepping A sources and the patches in
 stepb-synth-pipe stepb-synth-top` resynthesizes it, `make bench-stepb` and `make
 mutants-stepb` run its bench, and `make eco-check` proves each `eco/*.json`
 against the patched RTL. A patch names stepping A by what the RTL names:
-`q:REGISTER` is the net on a register's flop output, `d:REGISTER` its D pin (or, as a
+`q:REGISTER` is the net on a register's flop output, `b:REGISTER` the net of the one
+buffer on that output, `d:REGISTER` its D pin (or, as a
 net, the net on it), and a `loads` entry the pins that a net feeds inside an instance
 through buffers, with the count expected. The proof and the stage resolve them at
 run time and stop on a generated plain name or a count that differs. `make
