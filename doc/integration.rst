@@ -8,7 +8,8 @@ ports are on its west edge. Its supplies are TopMetal1 straps. Signals use
 Metal1 to Metal5, and TopMetal2 is left to the chip.
 
 Figures below are the sign-off figures of release 1.2's ``make signoff`` run
-(run record "Release 1.2"), for stepping A unless stepping B is named. Stepping
+from a clean checkout (run record "Release 1.2 from a clean checkout"), for
+stepping A unless stepping B is named. Stepping
 B's top reads setup +0.005 ns and hold +0.051 ns at sign-off. Stepping B keeps
 stepping A's base layers, placement, clock tree, pins and outline, so the figures
 that depend on those are the same for both steppings.

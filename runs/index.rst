@@ -360,3 +360,39 @@ router's total; DRC is the detailed router's count.
      - n/a
      - 0 (router and decks)
      - 266,118
+   * - 17_release_1_2_clean
+     - scl_pipe
+     - sign-off and release, both PASS (clean checkout)
+     - +0.021
+     - 0
+     - +0.052
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 17_release_1_2_clean
+     - pawpaw_scl
+     - sign-off and release, both PASS (clean checkout)
+     - +0.093
+     - 0
+     - +0.050
+     - 0
+     - 0 (router and decks)
+     - 266,118
+   * - 17_release_1_2_clean
+     - scl_pipe_b
+     - sign-off and release, both PASS (clean checkout)
+     - +0.021
+     - 0
+     - +0.054
+     - n/a
+     - 0 (router and decks)
+     - unchanged
+   * - 17_release_1_2_clean
+     - pawpaw_scl_b
+     - sign-off and release, both PASS (clean checkout)
+     - +0.005
+     - 0
+     - +0.051
+     - n/a
+     - 0 (router and decks)
+     - 266,118

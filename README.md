@@ -17,31 +17,27 @@ release notes `doc/release_notes.rst`.
 
 ## Release 1.2
 
-Release 1.2 is commit 5dd1f80. `make signoff`, started on commit 0d6d426 in the development
-checkout, signed off all four configurations in 1 hour 28 minutes, 36 of 36 steps
-(`runs/16_release_1_2.rst`). The two commits differ only in the top's rows of
-`runs/signoff.csv`, which `signoff run --record` wrote on that run's databases before
-its top sign-offs compared them. Later commits change documents only.
+Release 1.2 is commit 35cb71c. `make signoff` in a clean clone of that commit, with an
+empty build folder, rebuilt both levels and stepping B to GDS and signed off all four
+configurations: 36 of 36 steps in 2 hours 27 minutes (`runs/17_release_1_2_clean.rst`). Later
+commits change documents and run records only.
 
 | Configuration | `signoff run` | `signoff run --release` |
 | --- | --- | --- |
-| `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
-| `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
-| `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
-| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
+| `scl_pipe` (stepping A) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
+| `pawpaw_scl` (stepping A) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| `scl_pipe_b` (stepping B) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
 
-Release 1.2 mends the APB bridge: after `presetn` alone, cut while a coefficient
-write waited for the write buffer, the first access was answered with the cut
-write's response and never performed. The register file now drops a capture whose
-request has fallen (Interface, Resets), and `+test=apb_resets` checks the case, which
-failed before the mend. The pipe is unchanged; the top was synthesized and laid out
-again, and stepping B was rebuilt from the new top by its metal-only stage. The new
-top needed three flow changes: its spare clusters also reach the pipe input pins,
-where global route places boundary diodes; the final stage reroutes a net whose
-extracted parasitics come out split; and stepping B's underrun flag reads
-`address[2]` through the buffer on that register's output, since its Q net has no
-load to spare (query `b:REGISTER`). Releases 1.1 (commit 71531ea) and 1.0 (commit
-a00dcdf) stay as they were signed off.
+The lock check was not applicable in these runs: it compares the limits with the
+specification's locked copy beside the checkout, and the clean clone had none.
+`signoff lock` in a checkout that has it, on the same `signoff/` files, gives LOCK PASS
+(`runs/17_release_1_2_clean.rst`).
+
+Release 1.2 mends the APB bridge after `presetn` alone (see Closed for release 1.2).
+The pipe is unchanged; the top was synthesized and laid out again, and stepping B was
+rebuilt from the new top by its metal-only stage. Releases 1.1 (commit 71531ea) and
+1.0 (commit a00dcdf) stay as they were signed off.
 
 No ECO script or metal patch became unneeded with the new layout: the top was made
 by the flow, and stepping B's two patches run on it as they did on release 1.1's.
@@ -50,26 +46,26 @@ by the flow, and stepping B's two patches run on it as they did on release 1.1's
 register file's mend of release 1.2 (commit 5ac4897). Stepping B's RTL is stepping A's
 with the patches in `eco/`.
 
-Figures below come from release 1.2's `make signoff` (`runs/16_release_1_2.rst`).
-The pipe's equal release 1.1's, since nothing of the pipe changed. Slack is setup at the
+Figures below come from that run (`runs/17_release_1_2_clean.rst`). The pipe's equal
+release 1.1's, since nothing of the pipe changed. Slack is setup at the
 slow corner and hold at the fast corner, with the specification's uncertainty.
 
 | Target | Specification | Stepping A | Stepping B | Run |
 | --- | --- | --- | --- | --- |
-| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.093 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.005 ns; flat +0.005 ns | runs/16, `make check-flat-timing` and `-b` |
-| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.065 / +0.050 ns; flat +0.135 / +0.025 ns | pipe +0.210 / +0.054 ns, top +0.065 / +0.051 ns; flat +0.133 / +0.025 ns | runs/16 |
+| Main clock, slow corner | 8.47 ns | pipe +0.021 ns, top +0.093 ns; flat across both levels +0.031 ns | pipe +0.021 ns, top +0.005 ns; flat +0.005 ns | runs/17, `make check-flat-timing` and `-b` |
+| Hold, slow and fast | met | pipe +0.202 / +0.052 ns, top +0.065 / +0.050 ns; flat +0.135 / +0.025 ns | pipe +0.210 / +0.054 ns, top +0.065 / +0.051 ns; flat +0.133 / +0.025 ns | runs/17 |
 | Throughput within lines | 236 Mpixel/s for the pair | 236.1 | 236.1 | bench `+test=workload` |
 | Throughput per frame | reported | 212.4 on the bench's small frames; 233.8 at 1280x720 to 1920x1200 in the cycle model | 212.4 on the bench's small frames | bench, `python3 -m model.figures` |
 | Latency, store read to port | at most 12 cycles | 11, over 13 cases | 11, over 13 cases, with ERROR read 0 after each | `make check-latency` and `-b` |
-| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,795 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/16 |
+| Cells | about 32,000 (estimate) | pipe 37,456 synthesized (47,591 placed), top 10,795 synthesized | layout as A; 19 spares used a pipe, 27 at the top | runs/08, runs/17 |
 | Outline | about 1.3:1; die at most 4,594,300 um2 | 2421.12 x 1897.56 um (1.276 to 1, 4,594,220 um2), pipe 1180 x 1640 um | as A | sign-off goals |
 | Pins and layers | south video pins in the neighbour's order, APB and clocks west, signals Metal1 to Metal5, no TopMetal2 | as specified; no TopMetal2 shape and no TM2.bR violation in either GDS | as A; changes Metal1 to Metal5 and Via1 to Via4 only | layout checks and their stepping B twins, XOR report |
-| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/16 |
-| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 18 | pipe 29 and 18, top 27 and 18 | runs/16 |
-| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.166% | pipe 0.097%, top 0.166% | runs/16 |
-| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/16 |
-| Spare cells | 3% in clusters within 120 um | final databases: pipe 3.31% (1,506 of 45,483 cells, 149 clusters, worst 117.8 um), top 3.28% (496 of 15,108, 48 clusters, worst 104.4 um) | 19 used a pipe, 27 at the top | runs/16, `make pipe-spares-check top-spares-check` |
-| Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, runs/16, `make check-eco-proofs` |
+| Bench, coverage | every run passes, 90% lines and branches | every run; pipe 99.6% / 99.4%, top 99.3% / 99.1% | every run, the underrun tests (a) to (e) included; pipe 99.6% / 99.4%, top 99.3% / 99.1% | runs/17 |
+| Mutants | 26 of 30, 14 of 20 | pipe 29 and 18, top 27 and 18 | pipe 29 and 18, top 27 and 18 | runs/17 |
+| Static IR drop | 1% a level | pipe 0.097% (ideal supplies on its Metal5 pins), top 0.166% | pipe 0.097%, top 0.166% | runs/17 |
+| Power | reported | pipe 51.6 mW at the workload, top 124.3 mW with both pipes | pipe 51.8 mW, top 124.8 mW | runs/17 |
+| Spare cells | 3% in clusters within 120 um | final databases: pipe 3.31% (1,506 of 45,483 cells, 149 clusters, worst 117.8 um), top 3.28% (496 of 15,108, 48 clusters, worst 104.4 um) | 19 used a pipe, 27 at the top | runs/17, `make pipe-spares-check top-spares-check` |
+| Late changes | metal-only, at most 30 spare gates a change | | phase rounding 19 gates a pipe (38 on the die), underrun flag 26 gates and the spare flop, both proved equal to the patched RTL; no cell added, removed, moved or resized; base layers equal to A's | runs/12, runs/14, runs/17, `make check-eco-proofs` |
 | Scan | chains flush through the final netlists | pipe 4 chains, top 11 chains, no mismatch | as A, on B's netlists | `make check-scan-pipe check-scan-top` and `-b` |
 
 ## Closed and open
@@ -80,20 +76,22 @@ and modes, every stage of both levels to GDS, the spare clusters with their plac
 report and check, the scan flush, layout, latency, four-state and flat-timing checks,
 the hand-off views of both steppings and the integration notes.
 
-Closed for release 1.2 (`runs/16_release_1_2.rst`):
+Closed for release 1.2 (the mend and its bench case in `runs/16_release_1_2.rst`, the
+sign-off run in `runs/17_release_1_2_clean.rst`):
 
 - The APB bridge after `presetn` alone: the first access after the release is captured
   and answered itself, also when the reset cut a coefficient write waiting for the
   write buffer. `+test=apb_resets` runs that case with an ID read and a register write
   read back; both failed before the mend (ID read 0, write lost) and pass now.
-- `make signoff` of release 1.2 (commit 0d6d426 with the record of 5dd1f80): 36 of 36
-  steps passed, SIGNOFF PASS and `--release` PASS at all four configurations.
-- The flow changes that the new top needed: spare clusters that reach the pipe input
-  pins (worst distance 122.3 um before, 111.2 um now, against 120 um), the final stage's
-  reroute of nets with split parasitics (one net on this layout; `make
-  check-spef-split-broken` in CI shows the check failing on a split case), and the
-  `b:REGISTER` query for stepping B's underrun flag (fanout 9 against 8 before;
-  `eco-check-broken` refuses a buffer query on a register without a buffer).
+- `make signoff` of commit 35cb71c from a clean checkout (`runs/17_release_1_2_clean.rst`):
+  36 of 36 steps passed, SIGNOFF PASS and `--release` PASS at all four configurations.
+- The flow changes that the new top needed: spare clusters that also reach the pipe
+  input pins, where global route places boundary diodes (worst distance 104.4 um on the
+  release layout, against 120 um); the final stage's reroute of nets whose extracted
+  parasitics come out split (none on the release layout; `make check-spef-split-broken`
+  in CI shows the check failing on a split case); and the `b:REGISTER` query for
+  stepping B's underrun flag, whose register output already drives the fanout limit of
+  8 pins (`eco-check-broken` refuses a buffer query on a register without a buffer).
 - The interface document and the integration notes say exactly when a write
   buffer word can be sent, how the flow rule counts beats around a frame's first
   beat, when ERROR bits 0 to 3 and STATUS[1] change, which coefficient accesses wait
@@ -219,7 +217,8 @@ started once the steps that it needs have ended, at most `SIGNOFF_JOBS` (4) at a
 time; `make signoff-steps-list` prints the order. Every step runs even after
 another failed, and the summary lists each step with its result, start and minutes
 (logs in `build/signoff_steps/logs`). It runs outside CI. Its time depends on the
-machine: release 1.0's run from clean took 2 hours 54 minutes on the build machine
+machine: release 1.2's run from a clean checkout took 2 hours 27 minutes on the build
+machine (`runs/17_release_1_2_clean.rst`); release 1.0's took 2 hours 54 minutes there
 (`runs/13_release.rst`) and 5 hours 30 minutes on another machine of the same kind.
 
 Stepping B is built by `make stepping-b` from stepping A's final databases and the
