@@ -31,12 +31,13 @@ How the release was made
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 is commit 35cb71c of the repository. ``make signoff`` ran in a
-clean clone of that commit with an empty build folder, from 18:33:43 to 21:00:20 UTC on
-2026-12-27 (2 hours 27 minutes): 36 steps, all passed. It built both levels from
-synthesis to GDS, the top on the pipe's final views, built stepping B from them
-by its metal-only stage, ran ``signoff run`` and ``signoff run --release`` on
-the four configurations, and ran the project's own checks on both steppings.
-The run record "Release 1.2 from a clean checkout" gives the steps and figures.
+clean clone of that commit with an empty build folder and the specification's
+locked limits beside it, from 21:06:20 UTC on 2026-12-27 to 00:08:47 UTC on 2026-12-28
+(3 hours 2 minutes): 36 steps, all passed. It built both levels from synthesis to
+GDS, the top on the pipe's final views, built stepping B from them by its
+metal-only stage, ran ``signoff run`` and ``signoff run --release`` on the four
+configurations, and ran the project's own checks on both steppings. The run
+record "Release 1.2 from a clean checkout" gives the steps and figures.
 
 Sign-off
 ~~~~~~~~
@@ -48,21 +49,17 @@ Sign-off
      - ``signoff run``
      - ``signoff run --release``
    * - ``scl_pipe`` (A)
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
    * - ``pawpaw_scl`` (A)
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
    * - ``scl_pipe_b`` (B)
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
    * - ``pawpaw_scl_b`` (B)
-     - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks
-
-The lock check was not applicable in these runs, since the clean clone had no
-locked copy of the specification's limits beside it; ``signoff lock`` in a
-checkout that has it, on the same configuration files, gives LOCK PASS.
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
 
 Main figures (setup at the slow corner, hold at the fast corner):
 

@@ -18,21 +18,17 @@ release notes `doc/release_notes.rst`.
 ## Release 1.2
 
 Release 1.2 is commit 35cb71c. `make signoff` in a clean clone of that commit, with an
-empty build folder, rebuilt both levels and stepping B to GDS and signed off all four
-configurations: 36 of 36 steps in 2 hours 27 minutes (`runs/17_release_1_2_clean.rst`). Later
-commits change documents and run records only.
+empty build folder and the specification's locked limits beside it, rebuilt both levels
+and stepping B to GDS and signed off all four configurations: 36 of 36 steps in
+3 hours 2 minutes (`runs/17_release_1_2_clean.rst`, run 2). Later commits change
+documents and run records only.
 
 | Configuration | `signoff run` | `signoff run --release` |
 | --- | --- | --- |
-| `scl_pipe` (stepping A) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
-| `pawpaw_scl` (stepping A) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
-| `scl_pipe_b` (stepping B) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
-| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
-
-The lock check was not applicable in these runs: it compares the limits with the
-specification's locked copy beside the checkout, and the clean clone had none.
-`signoff lock` in a checkout that has it, on the same `signoff/` files, gives LOCK PASS
-(`runs/17_release_1_2_clean.rst`).
+| `scl_pipe` (stepping A) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
+| `pawpaw_scl` (stepping A) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
+| `scl_pipe_b` (stepping B) | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
+| `pawpaw_scl_b` (stepping B) | SIGNOFF PASS (32 checks) | SIGNOFF PASS (32 checks) |
 
 Release 1.2 mends the APB bridge after `presetn` alone (see Closed for release 1.2).
 The pipe is unchanged; the top was synthesized and laid out again, and stepping B was
@@ -46,7 +42,7 @@ by the flow, and stepping B's two patches run on it as they did on release 1.1's
 register file's mend of release 1.2 (commit 5ac4897). Stepping B's RTL is stepping A's
 with the patches in `eco/`.
 
-Figures below come from that run (`runs/17_release_1_2_clean.rst`). The pipe's equal
+Figures below come from that run (`runs/17_release_1_2_clean.rst`, run 2). The pipe's equal
 release 1.1's, since nothing of the pipe changed. Slack is setup at the
 slow corner and hold at the fast corner, with the specification's uncertainty.
 
@@ -83,8 +79,8 @@ sign-off run in `runs/17_release_1_2_clean.rst`):
   and answered itself, also when the reset cut a coefficient write waiting for the
   write buffer. `+test=apb_resets` runs that case with an ID read and a register write
   read back; both failed before the mend (ID read 0, write lost) and pass now.
-- `make signoff` of commit 35cb71c from a clean checkout (`runs/17_release_1_2_clean.rst`):
-  36 of 36 steps passed, SIGNOFF PASS and `--release` PASS at all four configurations.
+- `make signoff` of commit 35cb71c from a clean checkout (`runs/17_release_1_2_clean.rst`,
+  run 2): 36 of 36 steps passed, SIGNOFF PASS and `--release` PASS at all four configurations.
 - The flow changes that the new top needed: spare clusters that also reach the pipe
   input pins, where global route places boundary diodes (worst distance 104.4 um on the
   release layout, against 120 um); the final stage's reroute of nets whose extracted
@@ -217,9 +213,10 @@ started once the steps that it needs have ended, at most `SIGNOFF_JOBS` (4) at a
 time; `make signoff-steps-list` prints the order. Every step runs even after
 another failed, and the summary lists each step with its result, start and minutes
 (logs in `build/signoff_steps/logs`). It runs outside CI. Its time depends on the
-machine: release 1.2's run from a clean checkout took 2 hours 27 minutes on the build
-machine (`runs/17_release_1_2_clean.rst`); release 1.0's took 2 hours 54 minutes there
-(`runs/13_release.rst`) and 5 hours 30 minutes on another machine of the same kind.
+machine: release 1.2's runs from a clean checkout took 2 hours 27 minutes alone and
+3 hours 2 minutes beside CI on the build machine (`runs/17_release_1_2_clean.rst`);
+release 1.0's took 2 hours 54 minutes there (`runs/13_release.rst`) and 5 hours 30
+minutes on another machine of the same kind.
 
 Stepping B is built by `make stepping-b` from stepping A's final databases and the
 patches in `eco/`, into `build/scl_pipe_b` and `build/pawpaw_scl_b` (database, DEF,
